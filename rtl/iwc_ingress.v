@@ -1,0 +1,217 @@
+// Inbound write port, ingress FIFO and dispatch to the slices.
+module iwc_ingress (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         iw_valid,
+  input  wire [511:0] iw_data,
+  input  wire [63:0]  iw_be,
+  input  wire [45:0]  iw_addr,
+  input  wire [3:0]   iw_stream,
+  input  wire         iw_credit,      // the port's own output register
+
+  input  wire [31:0]  class_map,
+
+  input  wire [3:0]   alloc_tag,
+  output wire         alloc_valid,
+  output wire [3:0]   alloc_stream,
+  output wire [2:0]   alloc_slice,
+  output wire         alloc_marker,
+
+  output reg  [7:0]   wr_valid,
+  output reg  [511:0] wr_data,
+  output reg  [63:0]  wr_be,
+  output reg  [39:0]  wr_line,
+  output reg  [1:0]   wr_class,
+  output reg  [3:0]   wr_tag,
+  input  wire [7:0]   wr_slot,
+
+  output wire         misaligned,
+  output wire         no_credit
+);
+
+  localparam DEPTH = 10;
+
+  // PORT REGISTERS
+  reg         in_valid;
+  reg [511:0] in_data;
+  reg [63:0]  in_be;
+  reg [45:0]  in_addr;
+  reg [3:0]   in_stream;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= iw_valid;
+  end
+
+  always @(posedge clk) begin
+    in_data   <= iw_data;
+    in_be     <= iw_be;
+    in_addr   <= iw_addr;
+    in_stream <= iw_stream;
+  end
+
+  // POSTED CREDITS
+  // A credit counts as held from the cycle in which iw_credit is high
+  reg  [3:0] held;
+  wire       held_any = |held;
+  wire       accept   = in_valid & held_any;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      held <= 4'd0;
+    else
+      held <= held + {3'b000, iw_credit} - {3'b000, accept};
+  end
+
+  assign no_credit = in_valid & ~held_any;
+
+  // CLASSIFY
+  wire        unaligned = |in_addr[5:0];
+  wire        marker    = unaligned | ~|in_be;
+  wire        write_in  = accept & ~marker;
+  wire [39:0] in_line   = in_addr[45:6];
+  wire [2:0]  in_slice;
+  wire [1:0]  in_class  = class_map[{in_stream, 1'b0} +: 2];
+
+  iwc_hash u_hash (
+    .line  (in_line),
+    .slice (in_slice)
+  );
+
+  assign misaligned   = accept & unaligned;
+  assign alloc_valid  = accept;
+  assign alloc_stream = in_stream;
+  assign alloc_slice  = in_slice;
+  assign alloc_marker = marker;
+
+  // INGRESS FIFO
+  // Entry layout: slice, tag, class, line, byte enables, data
+  localparam WIDTH = 3 + 4 + 2 + 40 + 64 + 512;
+
+  wire [WIDTH-1:0] in_entry = {in_slice, alloc_tag, in_class, in_line, in_be, in_data};
+  wire [WIDTH-1:0] head_chain [0:DEPTH];
+  reg  [DEPTH-1:0] head;        // one-hot
+  reg  [DEPTH-1:0] tail;        // one-hot
+  reg  [3:0]       count;
+  reg              empty;
+
+  assign head_chain[0] = {WIDTH{1'b0}};
+
+  // The tail entry is written even when the write bypasses the FIFO, because
+  // the tail only moves on a real push
+  genvar slot_index;
+  generate
+    for (slot_index = 0; slot_index < DEPTH; slot_index = slot_index + 1) begin : fifo
+      wire             entry_clk;
+      reg  [WIDTH-1:0] entry;
+
+      iwc_clock_gate u_gate (
+        .CLK  (clk),
+        .ENA  ((write_in & tail[slot_index]) | ~rst_n),
+        .SE   (scan_en),
+        .GCLK (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= in_entry;
+      end
+
+      assign head_chain[slot_index + 1] = head_chain[slot_index]
+                                        | ({WIDTH{head[slot_index]}} & entry);
+    end
+  endgenerate
+
+  wire [WIDTH-1:0] head_entry = head_chain[DEPTH];
+  wire [2:0]       head_slice = head_entry[WIDTH-1 -: 3];
+
+  // DISPATCH
+  reg  [1:0] slot [0:7];
+  reg  [7:0] slot_free;
+  integer    slice_index;
+
+  always @* begin
+    for (slice_index = 0; slice_index < 8; slice_index = slice_index + 1)
+      slot_free[slice_index] = |slot[slice_index];
+  end
+
+  // The FIFO head and the bypass are checked apart, so that the pointers do
+  // not wait for the address hash
+  wire [7:0] bypass_to   = ({7'h00, write_in} << in_slice) & slot_free;
+  wire [7:0] head_to     = (8'h01 << head_slice) & slot_free;
+  wire [7:0] dispatch_to = empty ? bypass_to : head_to;
+  wire       bypass      = |bypass_to;
+  wire       head_sent   = |head_to;
+
+  // The data is loaded whether or not a slot is free; wr_valid alone says
+  // that it was sent, which keeps the slot check off the wide select
+  wire             dispatch_clk;
+  wire [WIDTH-4:0] next_entry = empty ? in_entry[WIDTH-4:0] : head_entry[WIDTH-4:0];
+
+  iwc_clock_gate u_dispatch_gate (
+    .CLK  (clk),
+    .ENA  (in_valid | ~empty | ~rst_n),
+    .SE   (scan_en),
+    .GCLK (dispatch_clk)
+  );
+
+  always @(posedge dispatch_clk) begin
+    wr_tag   <= next_entry[WIDTH-4 -: 4];
+    wr_class <= next_entry[WIDTH-8 -: 2];
+    wr_line  <= next_entry[WIDTH-10 -: 40];
+    wr_be    <= next_entry[575:512];
+    wr_data  <= next_entry[511:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      wr_valid <= 8'h00;
+    else
+      wr_valid <= dispatch_to;
+  end
+
+  // FIFO POINTERS
+  // The slot check settles late, so both next counts are formed and the
+  // check only selects
+  wire [3:0] count_held = count + {3'b000, write_in};
+  wire [3:0] count_sent = count + {3'b000, write_in} - 4'd1;
+  wire       pop        = head_sent & ~empty;
+  wire       push       = write_in & ~(bypass & empty);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= {{(DEPTH-1){1'b0}}, 1'b1};
+      tail  <= {{(DEPTH-1){1'b0}}, 1'b1};
+      count <= 4'd0;
+      empty <= 1'b1;
+    end else begin
+      if (pop)
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      if (push)
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      if (empty) begin
+        count <= {3'b000, write_in & ~bypass};
+        empty <= ~write_in | bypass;
+      end else begin
+        count <= head_sent ? count_sent : count_held;
+        empty <= head_sent & (count == 4'd1) & ~write_in;
+      end
+    end
+  end
+
+  // SLOT CREDITS
+  always @(posedge clk) begin
+    for (slice_index = 0; slice_index < 8; slice_index = slice_index + 1) begin
+      if (!rst_n)
+        slot[slice_index] <= 2'd2;
+      else if (dispatch_to[slice_index] && !wr_slot[slice_index])
+        slot[slice_index] <= slot[slice_index] - 2'd1;
+      else if (!dispatch_to[slice_index] && wr_slot[slice_index])
+        slot[slice_index] <= slot[slice_index] + 2'd1;
+    end
+  end
+
+endmodule
