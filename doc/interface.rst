@@ -164,6 +164,39 @@ Top ports
      - 40
      - scan chain outputs
 
+Pin order
+---------
+
+Every mesh port is on the south edge, in the mesh stop's pin order. The data is byte-interleaved, each enable beside its byte, and the control group sits at the middle. Within every bus the lowest bit is furthest west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - south edge, west to east
+     - pins
+   * - bytes 0 to 31
+     - for each byte b: ``iw_data[8b+7:8b]``, ``iw_be[b]``, ``wu_data[8b+7:8b]``, ``wu_be[b]``
+   * - control group
+     - ``iw_valid``, ``iw_stream``, ``iw_addr``, ``iw_credit``, ``wu_valid``, ``wu_class``, ``wu_poison``, ``wu_line``, ``wu_credit``, ``cl_req_valid``, ``cl_req_id``, ``cl_req_line``, ``cl_req_credit``, ``cl_gnt_valid``, ``cl_gnt_id``, ``cl_rcl_valid``, ``cl_rcl_id``, ``cl_rcl_line``, ``cl_rcl_ack``, ``cl_rcl_ack_id``
+   * - bytes 32 to 63
+     - as bytes 0 to 31
+
+That is 1,152 pins in the byte lanes and 198 in the control group. The west edge carries 155 pins in three groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west edge, south to north
+     - pins
+   * - beside the south row
+     - ``scan_in[31:16]``, ``scan_out[31:16]`` (the south row's slice chains), each input beside its output
+   * - beside the hub
+     - ``scan_in[39:32]``, ``scan_out[39:32]``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+   * - beside the north row
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` (the north row's slice chains)
+
+Scan chains use the scan ports as follows: slice s (``u_slice0`` to ``u_slice7``) drives chains ``scan_in[4s+3:4s]`` to ``scan_out[4s+3:4s]``, the mesh logic of the top uses bits 32 to 38, and the ring node uses bit 39.
+
 Line address and slice hash
 ---------------------------
 
@@ -249,11 +282,11 @@ Ordering cases
    * - requests that meet
      - outcome
    * - two writes to one line, any streams
-     - committed and pushed in arrival order; the second parks until the first's write-update has left
+     - committed and pushed in arrival order; the second parks until the first's push has been read in the slice
    * - a write against an open claim on its line
-     - parks until the grant; then merges and commits after the first
+     - parks until the grant, then parks on the first write's pending push, then hits and commits after the first
    * - a write against a pending push of its line
-     - parks until that write-update has left; then hits
+     - parks until that push has been read in the slice; then hits and commits after it
    * - a write against an older parked write to its line
      - parks behind it; replays in arrival order
    * - a write to a set in which an older write is parked for any cause
@@ -315,7 +348,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - the ring registers (to their defaults), the ring side of both crossings
      - the mesh side and its copy of the registers until the defaults arrive
 
-While ``rst_n`` is low the block drives ``iw_credit``, ``wu_valid``, ``cl_req_valid`` and ``cl_rcl_ack`` low and accepts no transfer.
+From the first rising ``clk`` edge after ``rst_n`` is asserted, and for as long as it stays low, the block drives ``iw_credit``, ``wu_valid``, ``cl_req_valid`` and ``cl_rcl_ack`` low and accepts no transfer. Before that first edge the outputs hold their last value.
 
 * The block counts ``wu_credit``, ``cl_req_credit``, ``cl_gnt_valid`` and ``cl_rcl_valid`` from rising edge 8 after ``rst_n`` is sampled high. Pulses before that are ignored, so the link partners must not send them earlier.
 * After ``rst_n`` the slices clear their tags and the mesh side requests one whole register image from the ring node. The first ``iw_credit`` follows once both are done, at most 48 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``rst_n`` rises, when ``ring_rst_n`` is high. If the ring is in reset, the bound counts from the later of the two releases. The 10 initial credits then follow, one a cycle.
