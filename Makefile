@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,3 @@
+set macro_halo 1.0
+set_routing_layers -signal M2-M7 -clock M4-M7
+set scan_chains {clk 7 ring_clk 1}
