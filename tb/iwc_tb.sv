@@ -1,0 +1,1803 @@
+`timescale 1ns / 1ps
+
+module iwc_tb;
+  import iwc_model_pkg::*;
+
+  // SETTINGS
+
+  real       period_ns = 0.8695;
+  real       ring_period_ns = 10.0;
+  real       ring_phase_ns;
+  string     test = "workload";
+  int        seed = 1;
+  bit        verbose;
+  longint    cycle_limit;
+  bit [2:0]  node_id;
+  iwc_model  model;
+  iwc_random random;
+
+  localparam int RC_POOL = 10;
+  localparam int LLC_POOL = 16;
+  localparam int CLAIM_POOL = 8;
+  localparam int RECALL_POOL = 4;
+  localparam int FIRST_EDGE = 8;
+  localparam int FIRST_RING_EDGE = 3;
+  localparam int MESH_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int OWNED_CREDIT_LIMIT = 9;
+  localparam int PUSH_DELAY = 7;
+
+  // PORTS
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b1;
+  logic         iw_valid;
+  logic [511:0] iw_data;
+  logic [63:0]  iw_be;
+  logic [45:0]  iw_addr;
+  logic [3:0]   iw_stream;
+  wire          iw_credit;
+  wire          wu_valid;
+  wire  [511:0] wu_data;
+  wire  [63:0]  wu_be;
+  wire  [39:0]  wu_line;
+  wire  [1:0]   wu_class;
+  wire          wu_poison;
+  logic         wu_credit;
+  wire          cl_req_valid;
+  wire  [39:0]  cl_req_line;
+  wire  [5:0]   cl_req_id;
+  logic         cl_req_credit;
+  logic         cl_gnt_valid;
+  logic [5:0]   cl_gnt_id;
+  logic         cl_rcl_valid;
+  logic [39:0]  cl_rcl_line;
+  logic [1:0]   cl_rcl_id;
+  wire          cl_rcl_ack;
+  wire  [1:0]   cl_rcl_ack_id;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [31:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [39:0]  scan_in = '0;
+  wire  [39:0]  scan_out;
+
+  iwc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .iw_valid       (iw_valid),
+    .iw_data        (iw_data),
+    .iw_be          (iw_be),
+    .iw_addr        (iw_addr),
+    .iw_stream      (iw_stream),
+    .iw_credit      (iw_credit),
+    .wu_valid       (wu_valid),
+    .wu_data        (wu_data),
+    .wu_be          (wu_be),
+    .wu_line        (wu_line),
+    .wu_class       (wu_class),
+    .wu_poison      (wu_poison),
+    .wu_credit      (wu_credit),
+    .cl_req_valid   (cl_req_valid),
+    .cl_req_line    (cl_req_line),
+    .cl_req_id      (cl_req_id),
+    .cl_req_credit  (cl_req_credit),
+    .cl_gnt_valid   (cl_gnt_valid),
+    .cl_gnt_id      (cl_gnt_id),
+    .cl_rcl_valid   (cl_rcl_valid),
+    .cl_rcl_line    (cl_rcl_line),
+    .cl_rcl_id      (cl_rcl_id),
+    .cl_rcl_ack     (cl_rcl_ack),
+    .cl_rcl_ack_id  (cl_rcl_ack_id),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_node_id   (node_id),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // MESH STATE
+
+  longint cycle;
+  int     mesh_edge = -1;
+  bit     mesh_low_before;
+  bit     reset_noise;
+  bit     early_pulses;
+  real    mesh_release_ns;
+  real    worst_first_credit_ns;
+  real    ring_release_ns;
+  real    edge_ns;
+  real    previous_edge_ns;
+  bit [6:0] credit_pipe;
+
+  // ROOT COMPLEX
+
+  typedef struct {
+    int         stream;
+    bit [45:0]  address;
+    bit [511:0] data;
+    bit [63:0]  be;
+    bit         flip;
+  } send_t;
+
+  send_t  rc_queue[$];
+  int     rc_credits;
+  int     rc_received;
+  int     rc_sent;
+  int     rc_idle_per_mille;
+  int     rc_no_credit_writes;
+  longint rc_first_credit;
+  longint rc_last_accept;
+  int     probe_latency;
+  bit [39:0] recent_lines[$];
+
+  bit     meter_on;
+  int     meter_skip;
+  longint meter_first;
+  longint meter_last;
+  longint meter_count;
+
+  // LLC
+
+  int     llc_given;
+  int     llc_used;
+  int     llc_initial_left;
+  longint llc_returns[$];
+  bit     llc_starve;
+  int     llc_delay_min = 1;
+  int     llc_delay_max = 3;
+  int     llc_extra;
+
+  // HOME AGENT
+
+  typedef struct {
+    bit [39:0] line;
+    longint    due;
+  } claim_t;
+
+  typedef struct {
+    bit [39:0] line;
+    bit        owned;
+    longint    sent;
+  } recall_t;
+
+  claim_t    ha_open[int];
+  bit        ha_owned[bit [39:0]];
+  recall_t   ha_recalls[int];
+  int        ha_given;
+  int        ha_used;
+  int        ha_initial_left;
+  longint    ha_returns[$];
+  bit        ha_starve;
+  int        ha_stale[$];
+  longint    ha_stale_release;
+  int        ha_stale_delay;
+  bit        ha_hold_all;
+  bit        ha_hold_line[bit [39:0]];
+  int        ha_grant_min = 0;
+  int        ha_grant_max = 0;
+  int        ha_credit_delay = 1;
+  int        ha_recall_per_mille;
+  bit [39:0] ha_recall_queue[$];
+  int        ha_stray;
+  int        ha_extra;
+  int        slice_claim_limit;
+  longint    claims;
+  longint    recalls_sent;
+
+  // RING
+
+  typedef struct {
+    bit        valid;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit        exact;
+  } ring_slot_t;
+
+  bit [31:0]  ring_queue[$];
+  ring_slot_t ring_pipe[2];
+  int         ring_edge = -1;
+  bit         ring_low_before;
+  bit         ring_noise;
+  longint     ring_arrival_cycle;
+  int         ring_arrivals;
+  bit [7:0]   ring_response_address[$];
+  bit [15:0]  ring_response_value[$];
+  longint     ring_packets;
+
+  // CLOCKS
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    model = new();
+    void'($value$plusargs("reports=%d", model.max_reports));
+    random = new(64'(seed) * 64'd7919 + 64'(test.len()));
+    node_id = 3'(random.range(0, 7));
+    // The ring clock's phase ends in 2 or 7 ps, so its edges never meet a clk edge at the base period.
+    ring_phase_ns = 0.5 + 0.001 * (random.range(0, 8000) / 5 * 5 + 2);
+    model.settle_cycles = longint'($ceil(8.0 * ring_period_ns / period_ns)) + 8 + 4;
+    // The default image after a ring reset has no stated bound, so 15 ring_clk and 12 clk cycles are allowed.
+    model.ring_reset_settle_cycles = longint'($ceil(15.0 * ring_period_ns / period_ns)) + 8 + 4;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase_ns);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // MESH SIDE OF THE PARTNERS
+
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+    previous_edge_ns = edge_ns;
+    edge_ns = $realtime;
+    if (!rst_n) begin
+      mesh_in_reset();
+    end else begin
+      if (mesh_low_before) begin
+        if (verbose)
+          $display("cycle %0d: mesh reset released", cycle);
+        model.mesh_release(cycle);
+      end
+      mesh_edge++;
+      check_outputs();
+      monitor_writeupdates();
+      root_complex();
+      llc_partner();
+      home_agent();
+    end
+    mesh_low_before = !rst_n;
+  end
+
+  function automatic void mesh_in_reset();
+    if (mesh_low_before) begin
+      if (iw_credit !== 1'b0 || wu_valid !== 1'b0 || cl_req_valid !== 1'b0 || cl_rcl_ack !== 1'b0)
+        model.fail($sformatf("outputs not low in mesh reset (iw_credit %b wu_valid %b cl_req_valid %b cl_rcl_ack %b)",
+                             iw_credit, wu_valid, cl_req_valid, cl_rcl_ack));
+    end
+    if (!mesh_low_before) begin
+      if (verbose)
+        $display("cycle %0d: mesh reset sampled", cycle);
+      model.mesh_reset();
+      mesh_edge = -1;
+      credit_pipe = 0;
+      rc_credits = 0;
+      rc_received = 0;
+      rc_sent = 0;
+      rc_first_credit = -1;
+      llc_given = 0;
+      llc_used = 0;
+      llc_initial_left = LLC_POOL;
+      llc_returns.delete();
+      foreach (ha_open[id])
+        ha_stale.push_back(id);
+      ha_open.delete();
+      ha_owned.delete();
+      ha_recalls.delete();
+      ha_given = 0;
+      ha_used = 0;
+      ha_initial_left = CLAIM_POOL;
+      ha_returns.delete();
+      ha_recall_queue.delete();
+    end
+    ha_stale_release = cycle + FIRST_EDGE + ha_stale_delay;
+    iw_valid <= reset_noise && random.chance(500);
+    iw_addr <= {random.next(), random.next()};
+    iw_be <= '1;
+    iw_stream <= 0;
+    wu_credit <= reset_noise && random.chance(500);
+    cl_req_credit <= reset_noise && random.chance(500);
+    cl_gnt_valid <= reset_noise && random.chance(500);
+    cl_gnt_id <= 6'(random.next());
+    cl_rcl_valid <= reset_noise && random.chance(500);
+    cl_rcl_line <= {random.next(), random.next()};
+    cl_rcl_id <= 2'(random.next());
+  endfunction
+
+  // OUTPUT CHECKS
+
+  function automatic void check_outputs();
+    if ($isunknown({iw_credit, wu_valid, cl_req_valid, cl_rcl_ack}))
+      model.fail($sformatf("unknown control output (iw_credit %b wu_valid %b cl_req_valid %b cl_rcl_ack %b)",
+                           iw_credit, wu_valid, cl_req_valid, cl_rcl_ack));
+    if (wu_valid === 1'b1 && $isunknown({wu_be, wu_line, wu_class, wu_poison, wu_data & expand(wu_be)}))
+      model.fail("unknown write-update field");
+    if (cl_req_valid === 1'b1 && $isunknown({cl_req_line, cl_req_id}))
+      model.fail("unknown claim request field");
+    if (cl_rcl_ack === 1'b1 && $isunknown(cl_rcl_ack_id))
+      model.fail("unknown acknowledge ID");
+  endfunction
+
+  function automatic int open_in_slice(bit [2:0] slice);
+    int count;
+    count = 0;
+    foreach (ha_open[id])
+      if (id[5:3] == slice)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit line_owned(bit [39:0] line);
+    if (ha_owned.exists(line))
+      return 1;
+    foreach (ha_recalls[id])
+      if (ha_recalls[id].line == line && ha_recalls[id].owned)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void monitor_writeupdates();
+    if (wu_valid === 1'b1) begin
+      if (llc_given - llc_used <= 0)
+        model.fail($sformatf("write-update of line %h without an LLC credit", wu_line));
+      llc_used++;
+      if (llc_returns.size() > 0)
+        llc_returns.push_back(llc_returns[$] > cycle + llc_delay_min ? llc_returns[$] :
+                              cycle + random.range(llc_delay_min, llc_delay_max));
+      else
+        llc_returns.push_back(cycle + random.range(llc_delay_min, llc_delay_max));
+      if (!line_owned(wu_line))
+        model.fail($sformatf("write-update of line %h, which the block does not own", wu_line));
+    end
+    if (credit_pipe[PUSH_DELAY - 1]) begin
+      if (wu_valid === 1'b1)
+        model.commit_push(wu_line, wu_data, wu_be, wu_class, wu_poison);
+      else
+        model.commit_marker();
+    end else if (wu_valid === 1'b1) begin
+      model.fail($sformatf("write-update of line %h with no iw_credit %0d cycles before", wu_line, PUSH_DELAY));
+      model.commit_push(wu_line, wu_data, wu_be, wu_class, wu_poison);
+    end
+    // the first RC_POOL credits after a reset are the initial ones and commit nothing
+    credit_pipe = {credit_pipe[PUSH_DELAY - 2:0], iw_credit === 1'b1 && rc_received >= RC_POOL};
+  endfunction
+
+  // ROOT COMPLEX
+
+  function automatic void root_complex();
+    send_t w;
+    if (iw_credit === 1'b1) begin
+      rc_received++;
+      rc_credits++;
+      if (rc_first_credit < 0) begin
+        rc_first_credit = cycle - 1;
+        check_first_credit();
+      end
+      if (rc_received <= RC_POOL && cycle - 1 != rc_first_credit + rc_received - 1)
+        model.fail($sformatf("initial credit %0d not in consecutive cycles", rc_received));
+      if (rc_received > rc_sent + RC_POOL)
+        model.fail("iw_credit beyond the posted pool");
+      if (rc_received > RC_POOL && rc_sent == rc_received - RC_POOL)
+        probe_latency = int'(cycle - 1 - rc_last_accept);
+    end
+    iw_valid <= 1'b0;
+    if (rc_queue.size() > 0 && rc_credits > 0 && !random.chance(rc_idle_per_mille)) begin
+      w = rc_queue.pop_front();
+      iw_valid <= 1'b1;
+      iw_stream <= 4'(w.stream);
+      iw_addr <= w.address;
+      iw_data <= w.data;
+      iw_be <= w.be;
+      rc_credits--;
+      rc_sent++;
+      rc_last_accept = cycle + 1;
+      model.accept(w.stream, w.address, w.data, w.be, cycle + 1);
+      if (w.flip)
+        model.flip_on_write(w.address[45:6]);
+      if (meter_on) begin
+        if (meter_skip > 0)
+          meter_skip--;
+        else begin
+          if (meter_count == 0)
+            meter_first = cycle + 1;
+          meter_last = cycle + 1;
+          meter_count++;
+        end
+      end
+    end else if (rc_no_credit_writes > 0 && rc_credits == 0 && rc_received >= RC_POOL) begin
+      iw_valid <= 1'b1;
+      iw_stream <= 4'(random.next());
+      iw_addr <= {random.next(), random.next()} & ~46'h3f;
+      iw_data <= random.line_data();
+      iw_be <= '1;
+      rc_no_credit_writes--;
+      model.no_credit_write();
+    end
+  endfunction
+
+  function automatic void check_first_credit();
+    real start_ns;
+    real bound_ns;
+    start_ns = mesh_release_ns > ring_release_ns ? mesh_release_ns : ring_release_ns;
+    bound_ns = 48.0 * period_ns + 8.0 * ring_period_ns;
+    if (verbose)
+      $display("cycle %0d: first iw_credit, %.1f ns after the release", cycle - 1, previous_edge_ns - start_ns);
+    if (previous_edge_ns - start_ns > worst_first_credit_ns)
+      worst_first_credit_ns = previous_edge_ns - start_ns;
+    if (previous_edge_ns - start_ns > bound_ns + 0.01)
+      model.fail($sformatf("first iw_credit %.2f ns after the reset release, bound %.2f ns",
+                           previous_edge_ns - start_ns, bound_ns));
+  endfunction
+
+  // LLC
+
+  function automatic void llc_partner();
+    wu_credit <= 1'b0;
+    if (early_pulses && mesh_edge == FIRST_EDGE - 2)
+      wu_credit <= 1'b1;
+    if (mesh_edge < FIRST_EDGE - 1)
+      return;
+    if (llc_initial_left > 0) begin
+      wu_credit <= 1'b1;
+      llc_initial_left--;
+      llc_given++;
+    end else if (!llc_starve && llc_returns.size() > 0 && llc_returns[0] <= cycle) begin
+      void'(llc_returns.pop_front());
+      wu_credit <= 1'b1;
+      llc_given++;
+    end else if (llc_extra > 0 && llc_given - llc_used == LLC_POOL) begin
+      wu_credit <= 1'b1;
+      llc_extra--;
+      model.extra_credit();
+    end
+  endfunction
+
+  // HOME AGENT
+
+  function automatic void home_agent();
+    claim_t claim;
+    recall_t recall;
+    int grant_id;
+    longint grant_due;
+    bit [39:0] granted;
+    bit granting;
+    bit [39:0] line;
+    int free_id;
+
+    // requests
+    if (cl_req_valid === 1'b1) begin
+      if (ha_given - ha_used <= 0)
+        model.fail($sformatf("claim request for line %h without a claim credit", cl_req_line));
+      ha_used++;
+      claims++;
+      if (cl_req_id[5:3] != slice_of(cl_req_line))
+        model.fail($sformatf("claim ID %h for line %h names slice %0d, the hash gives %0d", cl_req_id, cl_req_line,
+                             cl_req_id[5:3], slice_of(cl_req_line)));
+      if (ha_open.exists(int'(cl_req_id)))
+        model.fail($sformatf("claim ID %h reused while its claim is open", cl_req_id));
+      claim.line = cl_req_line;
+      claim.due = cycle + random.range(ha_grant_min, ha_grant_max);
+      ha_open[int'(cl_req_id)] = claim;
+      if (slice_claim_limit > 0 && open_in_slice(cl_req_id[5:3]) > slice_claim_limit)
+        model.fail($sformatf("slice %0d has %0d claims open, the class limits allow %0d", cl_req_id[5:3],
+                             open_in_slice(cl_req_id[5:3]), slice_claim_limit));
+      ha_returns.push_back(cycle + ha_credit_delay);
+    end
+
+    // acknowledges
+    if (cl_rcl_ack === 1'b1) begin
+      if (!ha_recalls.exists(int'(cl_rcl_ack_id)))
+        model.fail($sformatf("acknowledge with ID %0d and no recall outstanding", cl_rcl_ack_id));
+      else begin
+        model.recall_done(ha_recalls[int'(cl_rcl_ack_id)].line, ha_recalls[int'(cl_rcl_ack_id)].owned);
+        ha_recalls.delete(int'(cl_rcl_ack_id));
+      end
+    end
+
+    cl_gnt_valid <= 1'b0;
+    cl_req_credit <= 1'b0;
+    cl_rcl_valid <= 1'b0;
+
+    // pulses one edge before counting starts, which the block must ignore
+    if (early_pulses && mesh_edge == FIRST_EDGE - 2) begin
+      cl_req_credit <= 1'b1;
+      cl_gnt_valid <= 1'b1;
+      cl_gnt_id <= 6'(random.next());
+      cl_rcl_valid <= 1'b1;
+      cl_rcl_line <= random_line();
+      cl_rcl_id <= 2'(RECALL_POOL - 1);
+      early_pulses = 0;
+    end
+    if (mesh_edge < FIRST_EDGE - 1)
+      return;
+
+    // grants
+    granting = 0;
+    if (ha_stale.size() > 0) begin
+      if (cycle >= ha_stale_release) begin
+        cl_gnt_valid <= 1'b1;
+        cl_gnt_id <= 6'(ha_stale.pop_front());
+        model.stray_grant();
+      end
+    end else begin
+      grant_id = -1;
+      grant_due = 0;
+      if (!ha_hold_all)
+        foreach (ha_open[id])
+          if (ha_open[id].due <= cycle && !ha_hold_line.exists(ha_open[id].line) &&
+              (grant_id < 0 || ha_open[id].due < grant_due)) begin
+            grant_id = id;
+            grant_due = ha_open[id].due;
+          end
+      if (grant_id >= 0) begin
+        cl_gnt_valid <= 1'b1;
+        cl_gnt_id <= 6'(grant_id);
+        granted = ha_open[grant_id].line;
+        granting = 1;
+        ha_owned[granted] = 1;
+        ha_open.delete(grant_id);
+      end else if (ha_stray > 0) begin
+        for (int id = 0; id < 64; id++)
+          if (!ha_open.exists(id)) begin
+            cl_gnt_valid <= 1'b1;
+            cl_gnt_id <= 6'(id);
+            ha_stray--;
+            model.stray_grant();
+            break;
+          end
+      end
+    end
+
+    // claim credits
+    if (ha_stale.size() == 0) begin
+      if (ha_initial_left > 0) begin
+        cl_req_credit <= 1'b1;
+        ha_initial_left--;
+        ha_given++;
+      end else if (!ha_starve && ha_returns.size() > 0 && ha_returns[0] <= cycle) begin
+        void'(ha_returns.pop_front());
+        cl_req_credit <= 1'b1;
+        ha_given++;
+      end else if (ha_extra > 0 && ha_given - ha_used == CLAIM_POOL) begin
+        cl_req_credit <= 1'b1;
+        ha_extra--;
+        model.extra_credit();
+      end
+    end
+
+    // recalls
+    free_id = -1;
+    for (int id = 0; id < RECALL_POOL; id++)
+      if (!ha_recalls.exists(id)) begin
+        free_id = id;
+        break;
+      end
+    if (free_id < 0)
+      return;
+    if (ha_recall_queue.size() > 0) begin
+      line = ha_recall_queue[0];
+      if (granting && line == granted)
+        return;
+      void'(ha_recall_queue.pop_front());
+    end else if (recent_lines.size() > 0 && random.chance(ha_recall_per_mille)) begin
+      line = recent_lines[random.range(0, recent_lines.size() - 1)];
+      if (granting && line == granted)
+        return;
+    end else
+      return;
+    cl_rcl_valid <= 1'b1;
+    cl_rcl_line <= line;
+    cl_rcl_id <= 2'(free_id);
+    recall.line = line;
+    recall.owned = ha_owned.exists(line);
+    recall.sent = cycle;
+    ha_recalls[free_id] = recall;
+    ha_owned.delete(line);
+    recalls_sent++;
+  endfunction
+
+  // RING PARTNER
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      if (ring_low_before && ring_out_valid !== 1'b0)
+        model.fail("ring_out_valid high in ring reset");
+      if (!ring_low_before) begin
+        if (verbose)
+          $display("cycle %0d: ring reset sampled", cycle);
+        ring_pipe[0].valid = 0;
+        ring_pipe[1].valid = 0;
+      end
+      ring_edge = -1;
+      ring_in_valid <= ring_noise && random.chance(500);
+      ring_in_data <= {1'b0, node_id, 1'b1, 3'b000, 8'(random.range(0, 9)), 16'(random.next())};
+    end else begin
+      if (ring_low_before) begin
+        if (verbose)
+          $display("cycle %0d: ring reset released", cycle);
+        model.ring_reset_end(cycle);
+      end
+      ring_edge++;
+      ring_arrive();
+      ring_check();
+      ring_pipe[1] = ring_pipe[0];
+      ring_pipe[0].valid = 0;
+      ring_in_valid <= 1'b0;
+      if (ring_edge >= FIRST_RING_EDGE - 1 && ring_queue.size() > 0) begin
+        ring_pipe[0].valid = 1;
+        ring_pipe[0].data = ring_queue.pop_front();
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_pipe[0].data;
+      end
+    end
+    ring_low_before = !ring_rst_n;
+  end
+
+  function automatic void ring_arrive();
+    bit [31:0] packet;
+    bit exact;
+    bit [15:0] value;
+    if (!ring_pipe[0].valid)
+      return;
+    packet = ring_pipe[0].data;
+    ring_pipe[0].expected = packet;
+    ring_pipe[0].exact = 1;
+    ring_arrival_cycle = cycle;
+    ring_arrivals++;
+    ring_packets++;
+    if (!packet[31] && packet[30:28] == node_id) begin
+      if (packet[27])
+        model.ring_write(packet[23:16], packet[15:0], cycle);
+      else begin
+        value = model.ring_expected(packet[23:16], exact);
+        ring_pipe[0].expected = {1'b1, packet[30:16], value};
+        ring_pipe[0].exact = exact;
+      end
+    end
+  endfunction
+
+  function automatic void ring_check();
+    bit [31:0] expected;
+    if (ring_low_before || !ring_pipe[1].valid) begin
+      if (ring_out_valid !== 1'b0)
+        model.fail($sformatf("ring_out_valid with no packet to forward (data %h)", ring_out_data));
+      return;
+    end
+    expected = ring_pipe[1].expected;
+    if (ring_out_valid !== 1'b1) begin
+      model.fail($sformatf("ring packet %h not forwarded one ring cycle after it arrived", ring_pipe[1].data));
+      return;
+    end
+    if (ring_pipe[1].exact ? ring_out_data !== expected : ring_out_data[31:16] !== expected[31:16])
+      model.fail($sformatf("ring packet %h forwarded as %h, expected %h", ring_pipe[1].data, ring_out_data, expected));
+    if (!ring_pipe[1].data[31] && ring_pipe[1].data[30:28] == node_id && !ring_pipe[1].data[27]) begin
+      ring_response_address.push_back(ring_pipe[1].data[23:16]);
+      ring_response_value.push_back(ring_out_data[15:0]);
+    end
+  endfunction
+
+  // STEPS
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit [31:0] ring_packet(bit write, bit [7:0] address, bit [15:0] data);
+    return {1'b0, node_id, write, 3'(random.next()), address, data};
+  endfunction
+
+  task automatic ring_write(bit [7:0] address, bit [15:0] data);
+    ring_queue.push_back(ring_packet(1'b1, address, data));
+  endtask
+
+  task automatic ring_idle();
+    int guard;
+    guard = 0;
+    while ((ring_queue.size() > 0 || ring_pipe[0].valid || ring_pipe[1].valid) && guard < 1000) begin
+      @(negedge ring_clk);
+      guard++;
+    end
+  endtask
+
+  // Waits until a configuration write has surely reached the mesh copies.
+  task automatic ring_settle();
+    ring_idle();
+    cycles(int'(model.settle_cycles));
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [15:0] value);
+    int guard;
+    ring_idle();
+    ring_response_address.delete();
+    ring_response_value.delete();
+    ring_queue.push_back(ring_packet(1'b0, address, 16'(random.next())));
+    guard = 0;
+    while (ring_response_address.size() == 0 && guard < 200) begin
+      @(negedge ring_clk);
+      guard++;
+    end
+    if (ring_response_address.size() == 0) begin
+      model.fail($sformatf("no ring response to a read of %h", address));
+      value = 0;
+    end else
+      value = ring_response_value[0];
+  endtask
+
+  // Status and counts are compared once the mesh has had time to refresh the ring copy.
+  task automatic check_status(string where);
+    bit [15:0] value;
+    bit exact;
+    bit [15:0] expected;
+    cycles(16 + int'($ceil(8.0 * ring_period_ns / period_ns)) + 4);
+    for (int address = REG_STATUS; address <= REG_STRAY_GRANT; address++) begin
+      ring_read(8'(address), value);
+      expected = model.ring_expected(8'(address), exact);
+      if (value !== expected)
+        model.fail($sformatf("%s: ring register %h reads %h, expected %h", where, address, value, expected));
+    end
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [15:0] expected, string where);
+    bit [15:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      model.fail($sformatf("%s: ring register %h reads %h, expected %h", where, address, value, expected));
+  endtask
+
+  // RESETS
+
+  // Both resets are asserted at a random point of a clk cycle and held for exactly their minimum length.
+  task automatic assert_point(bit ring_domain);
+    if (ring_domain) begin
+      @(posedge ring_clk);
+      #(ring_period_ns * (0.1 + 0.8 * random.range(0, 1000) / 1000.0));
+    end else begin
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.8 * random.range(0, 1000) / 1000.0));
+    end
+  endtask
+
+  task automatic mesh_reset(bit noise = 0, bit [39:0] first_recall = 0);
+    assert_point(0);
+    mesh_low(noise, first_recall);
+  endtask
+
+  task automatic mesh_low(bit noise, bit [39:0] first_recall);
+    real start_ns;
+    start_ns = $realtime;
+    rst_n = 1'b0;
+    reset_noise = noise;
+    @(negedge clk);
+    @(negedge clk);
+    if (first_recall != 0)
+      ha_recall_queue.push_back(first_recall);
+    #(start_ns + period_ns * (MESH_RESET_CYCLES - 3) - $realtime);
+    reset_noise = 0;
+    #(start_ns + period_ns * MESH_RESET_CYCLES - $realtime);
+    rst_n = 1'b1;
+    mesh_release_ns = $realtime;
+  endtask
+
+  task automatic ring_reset(bit noise = 0, bit probe = 0, bit on_clk = 0);
+    assert_point(!on_clk);
+    ring_low(noise, probe);
+  endtask
+
+  task automatic ring_low(bit noise, bit probe);
+    real start_ns;
+    start_ns = $realtime;
+    ring_rst_n = 1'b0;
+    ring_noise = noise;
+    model.ring_reset_begin();
+    if (probe)
+      ring_queue.push_back(ring_packet(1'b0, REG_CLASS_MAP_LO, 0));
+    #(ring_period_ns * (RING_RESET_CYCLES - 2));
+    ring_noise = 0;
+    #(start_ns + ring_period_ns * RING_RESET_CYCLES - $realtime);
+    ring_rst_n = 1'b1;
+    ring_release_ns = $realtime;
+  endtask
+
+  task automatic both_resets(bit noise = 0);
+    assert_point(0);
+    fork
+      ring_low(noise, 1);
+      mesh_low(noise, 0);
+    join
+  endtask
+
+  task automatic wait_credits(string where);
+    int guard;
+    guard = 0;
+    while (rc_received < RC_POOL && guard < 2000) begin
+      cycles(1);
+      guard++;
+    end
+    if (rc_received < RC_POOL)
+      model.fail($sformatf("%s: %0d of %0d initial credits after the reset", where, rc_received, RC_POOL));
+  endtask
+
+  // Both resets fall just after time zero, so that their asynchronous assertion acts on a random start state.
+  task automatic start();
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (MESH_RESET_CYCLES) @(posedge clk);
+        #(period_ns / 2.0);
+        rst_n = 1'b1;
+        mesh_release_ns = $realtime;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(ring_period_ns / 2.0);
+        ring_rst_n = 1'b1;
+        ring_release_ns = $realtime;
+      end
+    join
+    wait_credits("start");
+  endtask
+
+  // TRAFFIC
+
+  task automatic send(int stream, bit [39:0] line, bit [511:0] data, bit [63:0] be, bit [5:0] offset = 0,
+                      bit flip = 0);
+    send_t w;
+    w.stream = stream;
+    w.address = {line, offset};
+    w.data = data;
+    w.be = be;
+    w.flip = flip;
+    rc_queue.push_back(w);
+    if (be != 0 && offset == 0) begin
+      recent_lines.push_back(line);
+      if (recent_lines.size() > 48)
+        void'(recent_lines.pop_front());
+    end
+  endtask
+
+  task automatic send_full(int stream, bit [39:0] line);
+    send(stream, line, random.line_data(), '1);
+  endtask
+
+  function automatic bit idle();
+    return rc_queue.size() == 0 && model.pending_count() == 0 && credit_pipe == 0 && ha_open.size() == 0 &&
+           ha_recalls.size() == 0 && ha_recall_queue.size() == 0;
+  endfunction
+
+  task automatic drain(string where, int limit = 4000);
+    int guard;
+    if (verbose)
+      $display("cycle %0d: %s", cycle, where);
+    guard = 0;
+    while (!idle() && guard < limit) begin
+      cycles(1);
+      guard++;
+    end
+    if (!idle()) begin
+      model.fail($sformatf("%s: no progress after %0d cycles: %0d queued, %0d uncommitted, %0d claims open, %0d recalls outstanding, %0d posted credits",
+                           where, limit, rc_queue.size(), model.pending_count(), ha_open.size(), ha_recalls.size(),
+                           rc_credits));
+      foreach (ha_recalls[id])
+        if (cycle - ha_recalls[id].sent > 1000)
+          model.fail($sformatf("%s: recall %0d of line %h sent at cycle %0d not acknowledged", where, id,
+                               ha_recalls[id].line, ha_recalls[id].sent));
+    end
+    cycles(PUSH_DELAY + 2);
+    model.check_drained(where);
+  endtask
+
+  function automatic bit [39:0] random_line();
+    return {random.next(), random.next()};
+  endfunction
+
+  // A line near base in the given slice and set.
+  function automatic bit [39:0] slice_line(bit [39:0] base, int slice, int set);
+    bit [39:0] line;
+    line = base;
+    line[7:3] = 5'(set);
+    line[2:0] = 0;
+    line[2:0] = 3'(slice) ^ slice_of(line);
+    return line;
+  endfunction
+
+  task automatic random_traffic(int writes, bit [39:0] pool[$], int streams, int burst_per_mille,
+                                int partial_per_mille, int marker_per_mille);
+    bit [39:0] line;
+    int repeats;
+    int stream;
+    bit [63:0] be;
+    int sent;
+    sent = 0;
+    while (sent < writes) begin
+      line = pool[random.range(0, pool.size() - 1)];
+      repeats = random.chance(burst_per_mille) ? random.range(2, 6) : 1;
+      for (int r = 0; r < repeats && sent < writes; r++) begin
+        stream = random.range(0, streams - 1);
+        if (random.chance(marker_per_mille))
+          send(stream, line, random.line_data(), '0);
+        else begin
+          be = random.chance(partial_per_mille) ? random.byte_enables() : '1;
+          send(stream, line, random.line_data(), be);
+        end
+        sent++;
+      end
+      wait_queue(24);
+    end
+  endtask
+
+  task automatic wait_queue(int depth);
+    int guard;
+    guard = 0;
+    while (rc_queue.size() > depth && guard < 20000) begin
+      cycles(1);
+      guard++;
+    end
+    if (rc_queue.size() > depth) begin
+      model.fail($sformatf("root complex stalled for %0d cycles with %0d writes queued", guard, rc_queue.size()));
+      rc_queue.delete();
+    end
+  endtask
+
+  // METERS
+
+  task automatic meter_start(int skip = 0);
+    meter_on = 1;
+    meter_skip = skip;
+    meter_count = 0;
+  endtask
+
+  function automatic real meter_rate();
+    meter_on = 0;
+    if (meter_count < 2 || meter_last == meter_first)
+      return 0.0;
+    return 100.0 * real'(meter_count - 1) / real'(meter_last - meter_first);
+  endfunction
+
+  task automatic figure(string name, real value);
+    $display("FIGURE %s %.1f", name, value);
+  endtask
+
+  // TESTS
+
+  longint claims_before;
+
+  task automatic test_workload();
+    int worst;
+    real rate;
+    bit [39:0] base;
+    base = {random.next(), random.next()} & ~40'h7ff;
+    ha_grant_min = 0;
+    ha_grant_max = 0;
+    llc_delay_min = 1;
+    llc_delay_max = 2;
+
+    // warm-up pass
+    for (int i = 0; i < 2048; i++) begin
+      send_full(i % 4, base + 40'(i));
+      wait_queue(64);
+    end
+    drain("warm-up");
+
+    // credit latency of an owned full line
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      probe_latency = -1;
+      send_full(i % 4, base + 40'(i * 131 % 2048));
+      drain("latency probe");
+      cycles(4);
+      if (probe_latency < 0 || probe_latency > OWNED_CREDIT_LIMIT)
+        model.fail($sformatf("credit of a write to an owned line returned after %0d cycles, limit %0d", probe_latency,
+                             OWNED_CREDIT_LIMIT));
+      if (probe_latency > worst)
+        worst = probe_latency;
+    end
+    figure("owned_credit_cycles", real'(worst));
+
+    // sustained full rate
+    claims_before = claims;
+    meter_start();
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < 2048; i++) begin
+        send_full(i % 4, base + 40'(i));
+        wait_queue(64);
+      end
+    drain("sustained");
+    if (claims != claims_before)
+      model.fail($sformatf("%0d claims while rewriting lines that the warm-up had claimed", claims - claims_before));
+    rate = meter_rate();
+    figure("write_rate_pct", rate);
+    if (rate < 99.95)
+      model.fail($sformatf("sustained write rate %.2f%%, the specification requires one write a cycle", rate));
+  endtask
+
+  task automatic test_slice();
+    bit [39:0] lines[32];
+    bit [39:0] base;
+    real rate;
+    base = random_line() & ~40'h7ff;
+    for (int set = 0; set < 32; set++)
+      lines[set] = slice_line(base, 0, set);
+    for (int set = 0; set < 32; set++)
+      send_full(set % 4, lines[set]);
+    drain("slice warm-up");
+    claims_before = claims;
+    meter_start(24);
+    for (int i = 0; i < 1600; i++) begin
+      send_full(i % 4, lines[i % 32]);
+      wait_queue(32);
+    end
+    drain("slice rate");
+    if (claims != claims_before)
+      model.fail($sformatf("%0d claims while rewriting owned lines of one slice", claims - claims_before));
+    rate = meter_rate();
+    figure("slice_rate_pct", rate);
+    if (rate < 49.95)
+      model.fail($sformatf("one slice on owned lines runs at %.2f%%, the specification requires one write in two cycles",
+                           rate));
+  endtask
+
+  task automatic test_random();
+    bit [39:0] pool[$];
+    bit [39:0] base;
+    bit [39:0] line;
+    bit [39:0] order[$];
+    int j;
+    int set_use[bit [7:0]];
+    real rate;
+
+    // cold start
+    base = random_line() & ~40'h7ff;
+    ha_grant_min = 0;
+    ha_grant_max = 0;
+    meter_start();
+    for (int i = 0; i < 400; i++) begin
+      send_full(i % 4, base + 40'(i));
+      wait_queue(32);
+    end
+    drain("cold start");
+    figure("cold_rate_pct", meter_rate());
+
+    // spread rewrites of owned lines, at most four lines a set so that nothing is evicted
+    while (pool.size() < 1024) begin
+      line = random_line();
+      if (set_use[{slice_of(line), set_of(line)}] < 4) begin
+        set_use[{slice_of(line), set_of(line)}]++;
+        pool.push_back(line);
+      end
+    end
+    foreach (pool[i]) begin
+      send_full(i % 16, pool[i]);
+      wait_queue(32);
+    end
+    drain("random warm-up");
+    claims_before = claims;
+    meter_start();
+    for (int pass = 0; pass < 2; pass++) begin
+      order = pool;
+      for (int i = order.size() - 1; i > 0; i--) begin
+        j = random.range(0, i);
+        line = order[i];
+        order[i] = order[j];
+        order[j] = line;
+      end
+      foreach (order[i]) begin
+        send_full(random.range(0, 15), order[i]);
+        wait_queue(24);
+      end
+    end
+    drain("random spread");
+    rate = meter_rate();
+    figure("random_rate_pct", rate);
+    if (claims != claims_before)
+      model.fail($sformatf("%0d claims while rewriting owned lines that fit their sets", claims - claims_before));
+
+    // bursts, partial writes and markers
+    pool = pool[0:95];
+    ha_grant_max = 20;
+    llc_delay_max = 12;
+    rc_idle_per_mille = 100;
+    ha_recall_per_mille = 4;
+    random_traffic(3000, pool, 16, 150, 350, 60);
+    drain("random mixed");
+    ha_recall_per_mille = 0;
+
+    // small footprint, heavy parking
+    pool = pool[0:7];
+    rc_idle_per_mille = 0;
+    random_traffic(600, pool, 4, 300, 500, 80);
+    drain("random same-line");
+  endtask
+
+  bit starving;
+
+  task automatic test_starve();
+    bit [39:0] pool[$];
+    bit [39:0] base;
+    int credits_before;
+    base = random_line() & ~40'h7ff;
+    for (int i = 0; i < 64; i++) begin
+      pool.push_back(base + 40'(i));
+      send_full(0, base + 40'(i));
+    end
+    drain("starve warm-up");
+
+    // LLC pool empty, markers still commit
+    llc_starve = 1;
+    for (int i = 0; i < LLC_POOL; i++)
+      send_full(1, pool[i]);
+    cycles(80);
+    if (rc_credits != RC_POOL)
+      model.fail($sformatf("%0d writes held with %0d LLC credits", RC_POOL - rc_credits, LLC_POOL));
+    send_full(1, pool[20]);
+    send(1, pool[21], random.line_data(), '0);
+    cycles(60);
+    if (rc_credits != RC_POOL - 2)
+      model.fail($sformatf("write or its stream's marker committed with the LLC pool empty (%0d credits held)",
+                           rc_credits));
+    for (int i = 0; i < 24; i++)
+      send(2 + i % 3, pool[30 + i], random.line_data(), '0);
+    cycles(120);
+    if (rc_credits != RC_POOL - 2 || model.pending_count() != 2)
+      model.fail($sformatf("markers of other streams did not commit with the LLC pool empty (%0d uncommitted)",
+                           model.pending_count()));
+    llc_starve = 0;
+    drain("LLC starvation");
+
+    // claim credits and grants withheld
+    ha_starve = 1;
+    ha_hold_all = 1;
+    for (int i = 0; i < 12; i++)
+      send_full(i % 3, base + 40'(256 + i));
+    cycles(150);
+    if (ha_used != ha_given)
+      model.fail("claim credits left unused while claims wait");
+    if (rc_credits != 0)
+      model.fail($sformatf("posted pool not exhausted by writes waiting for claims (%0d credits)", rc_credits));
+    credits_before = rc_received;
+    ha_starve = 0;
+    cycles(100);
+    if (rc_received != credits_before)
+      model.fail("credit returned for a write whose claim was never granted");
+    ha_hold_all = 0;
+    drain("claim starvation");
+
+    // posted starvation with an owned line behind misses
+    ha_grant_min = 60;
+    ha_grant_max = 60;
+    for (int i = 0; i < RC_POOL; i++)
+      send_full(i % 2, base + 40'(512 + i));
+    send_full(2, pool[1]);
+    cycles(40);
+    if (model.pending_count() != RC_POOL)
+      model.fail("posted pool not held by writes to lines that are not owned");
+    drain("posted starvation");
+    ha_grant_min = 0;
+    ha_grant_max = 8;
+
+    // random starvation periods
+    for (int i = 0; i < 64; i++)
+      pool.push_back(random_line());
+    starving = 1;
+    fork
+      begin
+        random_traffic(1500, pool, 8, 100, 300, 100);
+        starving = 0;
+      end
+      while (starving) begin
+        llc_starve = random.chance(400);
+        ha_starve = random.chance(400);
+        rc_idle_per_mille = random.range(0, 600);
+        cycles(random.range(10, 150));
+      end
+    join
+    llc_starve = 0;
+    ha_starve = 0;
+    rc_idle_per_mille = 0;
+    drain("random starvation");
+  endtask
+
+  task automatic own_line(bit [39:0] line, int stream = 0);
+    send_full(stream, line);
+    drain("own line");
+  endtask
+
+  task automatic test_recall();
+    bit [39:0] base;
+    bit [39:0] x;
+    bit [39:0] y;
+    bit [39:0] pool[$];
+    longint hold_start;
+    base = random_line() & ~40'h7ff;
+
+    // recall of an owned line at each offset from its write
+    x = base + 40'd5;
+    for (int offset = 0; offset < 20; offset++) begin
+      own_line(x);
+      send(offset % 3, x, random.line_data(), offset % 2 ? '1 : random.byte_enables());
+      cycles(offset);
+      ha_recall_queue.push_back(x);
+      drain($sformatf("recall at offset %0d", offset));
+    end
+
+    // recall against an open claim
+    for (int offset = 0; offset < 8; offset++) begin
+      y = base + 40'(64 + offset);
+      ha_hold_line[y] = 1;
+      send_full(0, y);
+      cycles(20 + offset);
+      hold_start = cycle;
+      ha_recall_queue.push_back(y);
+      while (ha_recalls.size() > 0 || ha_recall_queue.size() > 0) begin
+        cycles(1);
+        if (cycle - hold_start > 200)
+          break;
+      end
+      if (ha_recalls.size() > 0 || ha_recall_queue.size() > 0)
+        model.fail($sformatf("recall of line %h with an open claim not acknowledged while the grant waits", y));
+      ha_hold_line.delete(y);
+      drain("recall of an open claim");
+    end
+
+    // recall against parked writes of a same-line burst
+    x = base + 40'd9;
+    for (int offset = 0; offset < 16; offset++) begin
+      own_line(x);
+      for (int i = 0; i < 5; i++)
+        send(i % 2, x, random.line_data(), random.chance(500) ? '1 : random.byte_enables());
+      cycles(offset);
+      ha_recall_queue.push_back(x);
+      drain($sformatf("recall of parked writes at offset %0d", offset));
+    end
+
+    // withdraw: the write to X waits behind a claim of Y in its stream while X is recalled
+    for (int offset = 0; offset < 12; offset++) begin
+      x = base + 40'(128 + offset);
+      y = base + 40'(160 + offset);
+      own_line(x);
+      ha_hold_line[y] = 1;
+      send_full(3, y);
+      send(3, x, random.line_data(), offset % 2 ? '1 : random.byte_enables());
+      cycles(offset + 12);
+      hold_start = cycle;
+      ha_recall_queue.push_back(x);
+      while ((ha_recalls.size() > 0 || ha_recall_queue.size() > 0) && cycle - hold_start < 300)
+        cycles(1);
+      if (ha_recalls.size() > 0 || ha_recall_queue.size() > 0)
+        model.fail($sformatf("recall of line %h waits for the older claim of line %h in its stream (deadlock across stacks)",
+                             x, y));
+      ha_hold_line.delete(y);
+      drain("withdraw");
+    end
+
+    // withdraw racing the commit: recall of a lone hit at each offset
+    x = base + 40'd200;
+    for (int offset = 0; offset < 14; offset++) begin
+      own_line(x, 2);
+      send(2, x, random.line_data(), offset % 2 ? '1 : random.byte_enables());
+      send(2, x + 40'd1, random.line_data(), '1);
+      cycles(offset);
+      ha_recall_queue.push_back(x);
+      drain($sformatf("withdraw race at offset %0d", offset));
+    end
+
+    // random recalls in traffic
+    for (int i = 0; i < 48; i++)
+      pool.push_back(base + 40'(256 + i * 7));
+    ha_grant_max = 12;
+    ha_recall_per_mille = 40;
+    rc_idle_per_mille = 200;
+    llc_delay_max = 10;
+    random_traffic(2500, pool, 8, 200, 400, 60);
+    drain("random recalls");
+    ha_recall_per_mille = 0;
+  endtask
+
+  task automatic one_way_classes();
+    ring_write(REG_CLASS_MAP_LO, 16'haa55);
+    ring_write(REG_WAY_MASK + 1, 16'h0001);
+    ring_write(REG_WAY_MASK + 2, 16'h0002);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0001);
+    ring_write(REG_CLAIM_LIMIT + 2, 16'h0001);
+    ring_settle();
+  endtask
+
+  task automatic test_one_way();
+    bit [39:0] base;
+    bit [39:0] l;
+    bit [39:0] l2;
+    bit [39:0] pool[$];
+    base = random_line() & ~40'h7ff;
+    one_way_classes();
+    slice_claim_limit = 2;
+
+    // a write parked behind a pending push of a line that is then recalled, while a younger write of its
+    // stream takes the only way of its class (streams 0 to 3 use way 0, streams 4 to 7 way 1)
+    for (int offset = 0; offset < 24; offset++) begin
+      l = slice_line(base + 40'(offset * 2048), offset % 8, offset % 32);
+      l2 = set_neighbour(l, 1);
+      own_line(l, 0);
+      send_full(0, l);
+      send(4, l, random.line_data(), offset % 2 ? '1 : random.byte_enables());
+      send_full(4, l2);
+      cycles(offset);
+      ha_recall_queue.push_back(l);
+      drain($sformatf("parked write on a recalled line, offset %0d", offset));
+    end
+
+    // a one-way class evicts its own line, and a line outside a new mask still hits
+    l = slice_line(base + 40'h20000, 5, 9);
+    l2 = set_neighbour(l, 1);
+    own_line(l, 0);
+    own_line(l2, 0);
+    claims_before = claims;
+    own_line(l, 0);
+    if (claims != claims_before + 1)
+      model.fail($sformatf("%0d claims for a line that its one-way class had evicted, expected 1",
+                           claims - claims_before));
+    ring_write(REG_WAY_MASK + 1, 16'h0004);
+    ring_settle();
+    claims_before = claims;
+    own_line(l, 0);
+    own_line(l2, 0);
+    own_line(l, 0);
+    if (claims != claims_before + 1)
+      model.fail($sformatf("%0d claims after a mask change, expected 1 for the line that missed",
+                           claims - claims_before));
+    ring_write(REG_WAY_MASK + 1, 16'h0001);
+    ring_settle();
+
+    // one set of one slice, many lines, both classes, recalls
+    l = slice_line(base + 40'h40000, 3, 7);
+    for (int i = 0; i < 6; i++)
+      pool.push_back(set_neighbour(l, i));
+    l = slice_line(base + 40'h80000, 3, 8);
+    for (int i = 0; i < 6; i++)
+      pool.push_back(set_neighbour(l, i));
+    ha_grant_max = 10;
+    ha_recall_per_mille = 20;
+    random_traffic(1200, pool, 8, 150, 300, 50);
+    drain("one-way classes");
+    ha_recall_per_mille = 0;
+    slice_claim_limit = 0;
+  endtask
+
+  task automatic test_config();
+    bit [39:0] pool[$];
+    bit [39:0] base;
+    base = random_line() & ~40'h7ff;
+    for (int i = 0; i < 24; i++)
+      pool.push_back(slice_line(base, i % 2, i / 2));
+    for (int i = 0; i < 24; i++)
+      pool.push_back(random_line());
+    ha_grant_max = 10;
+    ha_recall_per_mille = 5;
+    llc_delay_max = 6;
+
+    // register access rules
+    expect_register(REG_WAY_MASK, 16'h00ff, "reset value");
+    expect_register(REG_CLAIM_LIMIT + 3, 16'h0008, "reset value");
+    expect_register(8'h0b, 16'h0000, "unused address");
+    expect_register(8'h7f, 16'h0000, "unused address");
+    ring_queue.push_back({1'b0, node_id + 3'd1, 1'b1, 3'b101, 8'(REG_WAY_MASK), 16'h0003});
+    ring_queue.push_back({1'b1, node_id, 1'b1, 3'b010, 8'(REG_WAY_MASK), 16'h0005});
+    ring_queue.push_back({1'b1, node_id, 1'b0, 3'b010, 8'(REG_WAY_MASK), 16'h1234});
+    ring_queue.push_back({1'b0, node_id + 3'd2, 1'b0, 3'b111, 8'(REG_CLAIM_LIMIT), 16'h4321});
+    ring_write(REG_STATUS, 16'hffff);
+    ring_write(REG_STRAY_GRANT, 16'h1234);
+    ring_write(8'h0c, 16'h5555);
+    expect_register(REG_WAY_MASK, 16'h00ff, "write to another node");
+    expect_register(8'h0c, 16'h0000, "write to an unused address");
+    check_status("writes to read-only registers");
+
+    // masks, limits and maps changed in traffic
+    for (int round = 0; round < 16; round++) begin
+      fork
+        random_traffic(150, pool, 16, 100, 300, 50);
+        begin
+          for (int change = 0; change < 3; change++) begin
+            cycles(random.range(5, 60));
+            case (random.range(0, 3))
+              0: ring_write(8'(REG_WAY_MASK + random.range(0, 3)),
+                            random.chance(250) ? 16'h0000 : 16'(random.next() & 32'hff));
+              1: ring_write(8'(REG_CLAIM_LIMIT + random.range(0, 3)), 16'(random.range(0, 15)));
+              2: ring_write(8'(REG_CLASS_MAP_LO + random.range(0, 1)), 16'(random.next()));
+              default: begin
+                ring_write(8'(REG_WAY_MASK + random.range(0, 3)), 16'(1 << random.range(0, 7)));
+                ring_write(8'(REG_CLAIM_LIMIT + random.range(0, 3)), 16'h0001);
+              end
+            endcase
+          end
+        end
+      join
+      ring_idle();
+    end
+    drain("configuration changes");
+
+    // both zero values, then claim limit one with a map change in traffic
+    ring_write(REG_WAY_MASK + 2, 16'h0000);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0000);
+    ring_write(REG_CLASS_MAP_LO, 16'h5555);
+    ring_write(REG_CLASS_MAP_HI, 16'haaaa);
+    ring_settle();
+    random_traffic(300, pool, 16, 100, 300, 50);
+    drain("zero mask and limit");
+    check_status("zero mask and limit");
+    for (int c = 0; c < 4; c++)
+      ring_write(8'(REG_CLAIM_LIMIT + c), 16'h0001);
+    ring_settle();
+    fork
+      random_traffic(400, pool, 16, 100, 300, 50);
+      begin
+        for (int change = 0; change < 6; change++) begin
+          cycles(random.range(20, 80));
+          ring_write(8'(REG_CLASS_MAP_LO + change % 2), 16'(random.next()));
+        end
+      end
+    join
+    drain("map change with claim limit one");
+  endtask
+
+  task automatic test_errors();
+    bit [39:0] base;
+    bit [39:0] a;
+    bit [39:0] b;
+    bit [39:0] c;
+    int slice;
+    base = random_line() & ~40'h7ff;
+    model.strict_whole = 1;
+
+    // parity flip on a full line, kept through a merge, cleared by a write of byte 0
+    for (int round = 0; round < 2; round++) begin
+      slice = random.range(0, 7);
+      a = slice_line(base + 40'(round * 4096), slice, 1);
+      b = slice_line(base + 40'(round * 4096), slice, 2);
+      c = slice_line(base + 40'(round * 4096), slice, 3);
+      own_line(a);
+      ring_write(REG_PARITY, 16'(1 << slice));
+      ring_settle();
+      cycles(20);
+      send(0, b, random.line_data(), '1, 0, 1);
+      drain("parity flip");
+      expect_register(REG_PARITY, 16'h0000, "parity arm after delivery");
+      send(0, b, random.line_data(), ~64'h1);
+      drain("merge keeps the flipped parity");
+      send(1, b, random.line_data(), 64'h0000_0000_0000_00f0);
+      drain("merge keeps the flipped parity");
+      send(1, b, random.line_data(), 64'h0000_0000_0000_0003);
+      drain("write of byte 0 replaces the parity");
+      send(1, b, random.line_data(), 64'h0000_0000_ffff_0000);
+      drain("clean line after the repair");
+
+      // a partial miss writes good parity for the bytes it did not receive
+      send(2, c, random.line_data(), 64'h0000_0000_0000_ff00);
+      send(2, c, random.line_data(), 64'h00ff_0000_0000_0000);
+      send(2, c, random.line_data(), '1);
+      send(3, c, random.line_data(), 64'h0f00_0000_0000_0000);
+      drain("partial miss parity");
+      send(0, a, random.line_data(), 64'h0000_0000_0000_0f00);
+      drain("untouched line");
+      check_status("parity error");
+    end
+
+    // a mesh reset after the flip neither keeps the error nor arms the flip again
+    mesh_reset();
+    wait_credits("mesh reset after parity");
+    send(0, slice_line(base + 40'h10000, slice, 4), random.line_data(), '1);
+    send(0, slice_line(base + 40'h10000, slice, 5), random.line_data(), '1);
+    drain("after the mesh reset");
+    expect_register(REG_PARITY, 16'h0000, "parity arm after a mesh reset");
+    check_status("after the mesh reset");
+
+    // port protocol errors
+    for (int i = 0; i < 5; i++)
+      send(i, base + 40'(300 + i), random.line_data(), '1, 6'(random.range(1, 63)));
+    send(5, base + 40'd320, random.line_data(), '1);
+    send(5, base + 40'd321, random.line_data(), '1, 6'h20);
+    send(5, base + 40'd322, random.line_data(), 64'h00ff);
+    drain("misaligned writes");
+    llc_extra = 2;
+    ha_extra = 3;
+    cycles(40);
+    ha_stray = 2;
+    cycles(40);
+    ha_hold_all = 1;
+    for (int i = 0; i < RC_POOL; i++)
+      send_full(i % 4, base + 40'(400 + i));
+    cycles(60);
+    rc_no_credit_writes = 7;
+    cycles(60);
+    ha_hold_all = 0;
+    drain("protocol errors");
+    for (int i = 0; i < 20; i++)
+      send(i % 6, base + 40'(500 + i), random.line_data(), random.byte_enables());
+    drain("traffic after protocol errors");
+    check_status("protocol errors");
+  endtask
+
+  // Traffic that runs in the background of the reset tests.
+  bit        background_on;
+  bit [39:0] background_pool[$];
+
+  task automatic background();
+    while (background_on) begin
+      if (rc_queue.size() < 4 && rst_n)
+        random_traffic(4, background_pool, 16, 100, 300, 60);
+      cycles(1);
+    end
+  endtask
+
+  task automatic stop_background(string where);
+    background_on = 0;
+    cycles(2);
+    drain(where);
+  endtask
+
+  task automatic test_reset();
+    bit [39:0] base;
+    bit [39:0] line;
+    base = random_line() & ~40'h7ff;
+    for (int i = 0; i < 40; i++)
+      background_pool.push_back(base + 40'(i * 3));
+    ha_grant_max = 8;
+    ha_recall_per_mille = 5;
+
+    // configuration that a reset must keep
+    ring_write(REG_CLASS_MAP_LO, 16'h1be4);
+    ring_write(REG_CLASS_MAP_HI, 16'he41b);
+    ring_write(REG_WAY_MASK + 3, 16'h000f);
+    ring_settle();
+
+    // first accesses after the start: recall at the first counting edge and a write with the first credit
+    mesh_reset(0, base + 40'h700);
+    wait_credits("first counting edge");
+    drain("recall at the first counting edge");
+    expect_register(REG_CLASS_MAP_LO, 16'h1be4, "ring register kept by a mesh reset");
+
+    // mesh reset alone in mid-traffic, with a grant held across it
+    for (int round = 0; round < 4; round++) begin
+      background_on = 1;
+      fork
+        background();
+      join_none
+      cycles(random.range(30, 300));
+      line = base + 40'h400 + 40'(round);
+      ha_hold_line[line] = 1;
+      send_full(1, line);
+      cycles(40);
+      ha_stale_delay = random.range(0, 20);
+      rc_queue.delete();
+      mesh_reset(round % 2);
+      ha_hold_line.delete(line);
+      send_full(round % 16, base + 40'h500 + 40'(round));
+      wait_credits("mesh reset in traffic");
+      stop_background("mesh reset in traffic");
+      check_status("mesh reset in traffic");
+    end
+    ha_stale_delay = 0;
+
+    // ring reset alone in mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      background_on = 1;
+      fork
+        background();
+      join_none
+      cycles(random.range(30, 300));
+      ring_reset(round % 2, 1);
+      ring_settle();
+      stop_background("ring reset in traffic");
+      expect_register(REG_CLASS_MAP_LO, 16'h0000, "ring register after a ring reset");
+      expect_register(REG_WAY_MASK + 3, 16'h00ff, "ring register after a ring reset");
+      ring_write(REG_CLASS_MAP_LO, 16'h1be4);
+      ring_write(REG_CLASS_MAP_HI, 16'he41b);
+      ring_settle();
+    end
+
+    // both resets together in mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      background_on = 1;
+      fork
+        background();
+      join_none
+      cycles(random.range(30, 300));
+      rc_queue.delete();
+      both_resets(round % 2);
+      wait_credits("both resets");
+      stop_background("both resets in traffic");
+      expect_register(REG_CLASS_MAP_HI, 16'h0000, "ring register after both resets");
+      ring_write(REG_CLASS_MAP_LO, 16'h1be4);
+      ring_settle();
+      check_status("both resets in traffic");
+    end
+
+    // pulses one edge early are ignored: no credit beyond either pool, no stray grant, no acknowledge
+    early_pulses = 1;
+    mesh_reset();
+    wait_credits("pulses before the first counting edge");
+    for (int i = 0; i < 20; i++)
+      send_full(i % 4, base + 40'h800 + 40'(i));
+    drain("pulses before the first counting edge");
+    llc_starve = 1;
+    for (int i = 0; i < 20; i++)
+      send_full(i % 4, base + 40'h800 + 40'(i));
+    cycles(300);
+    llc_starve = 0;
+    drain("LLC credit before the first counting edge");
+    ha_starve = 1;
+    for (int i = 0; i < 10; i++)
+      send_full(i % 4, base + 40'h820 + 40'(i));
+    cycles(300);
+    ha_starve = 0;
+    drain("claim credit before the first counting edge");
+    check_status("pulses before the first counting edge");
+
+    // markers and a write in the first cycles after a mesh reset
+    for (int round = 0; round < 4; round++) begin
+      mesh_reset();
+      case (round)
+        0: send(3, base + 40'h680, random.line_data(), '0);
+        1: send(3, base + 40'h681, random.line_data(), '1, 6'h08);
+        2: begin
+          send(3, base + 40'h682, random.line_data(), '0);
+          send(4, base + 40'h683, random.line_data(), '0);
+          send(3, base + 40'h684, random.line_data(), '1);
+        end
+        default: begin
+          send(5, base + 40'h685, random.line_data(), '1);
+          for (int i = 0; i < 9; i++)
+            send(6, base + 40'h686, random.line_data(), '0);
+        end
+      endcase
+      drain($sformatf("first writes after a mesh reset, case %0d", round));
+    end
+    check_status("first writes after a mesh reset");
+
+    // mesh reset with a claim open and its grant delayed past the first counting edge
+    line = base + 40'h600;
+    ha_hold_line[line] = 1;
+    send_full(2, line);
+    cycles(40);
+    ha_stale_delay = 30;
+    mesh_reset();
+    ha_hold_line.delete(line);
+    wait_credits("grant delayed across a mesh reset");
+    send_full(2, line);
+    send_full(3, line + 40'd1);
+    drain("grant delayed across a mesh reset");
+    check_status("grant delayed across a mesh reset");
+    ha_stale_delay = 0;
+  endtask
+
+  task automatic ring_write_arrived(bit [7:0] address, bit [15:0] data);
+    int target;
+    ring_idle();
+    target = ring_arrivals + 1;
+    ring_write(address, data);
+    while (ring_arrivals < target)
+      cycles(1);
+  endtask
+
+  // Resets at every cycle of a transfer between the clocks.
+  task automatic test_crossing();
+    bit [39:0] base;
+    int span;
+    int step;
+    int stream;
+    base = random_line() & ~40'h7ff;
+    span = int'(model.settle_cycles) + 4;
+    step = 1;
+    void'($value$plusargs("step=%d", step));
+
+    // mesh reset during an image transfer: the reload must carry the new map
+    for (int offset = 0; offset < span; offset += step) begin
+      ring_write_arrived(REG_CLASS_MAP_LO, 16'(random.next()));
+      while (cycle - ring_arrival_cycle < offset)
+        cycles(1);
+      mesh_reset();
+      wait_credits("mesh reset in an image transfer");
+      send(offset % 8, base + 40'(offset), random.line_data(), '1);
+      drain("mesh reset in an image transfer");
+    end
+
+    // ring reset during an image transfer: the defaults must follow, then a new write must land
+    for (int offset = 0; offset < span; offset += step) begin
+      ring_write_arrived(REG_CLASS_MAP_LO, 16'(random.next()) | 16'h0001);
+      while (cycle - ring_arrival_cycle < offset)
+        cycles(1);
+      ring_reset(0, 0, 1);
+      ring_idle();
+      cycles(int'(model.ring_reset_settle_cycles));
+      send(0, base + 40'h100 + 40'(offset), random.line_data(), '1);
+      drain("ring reset in an image transfer");
+      expect_register(REG_CLASS_MAP_LO, 16'h0000, "ring reset in an image transfer");
+      stream = random.range(0, 7);
+      ring_write(REG_CLASS_MAP_LO, 16'(3 << (2 * stream)));
+      ring_settle();
+      send(stream, base + 40'h180 + 40'(offset), random.line_data(), '1);
+      drain("register write after a ring reset");
+    end
+
+    // resets during a status transfer
+    for (int offset = 0; offset < span; offset += 2 * step) begin
+      ha_stray = 1;
+      cycles(offset);
+      if (offset % 4 == 0)
+        mesh_reset();
+      else
+        ring_reset(0, 0, 1);
+      wait_credits("reset in a status transfer");
+      send(1, base + 40'h200 + 40'(offset), random.line_data(), '1);
+      drain("reset in a status transfer");
+      check_status("reset in a status transfer");
+    end
+  endtask
+
+  // MAIN
+
+  initial begin
+    #0;
+    iw_valid = 0;
+    wu_credit = 0;
+    cl_req_credit = 0;
+    cl_gnt_valid = 0;
+    cl_rcl_valid = 0;
+    ring_in_valid = 0;
+    iw_addr = 0;
+    iw_data = 0;
+    iw_be = 0;
+    iw_stream = 0;
+    cl_gnt_id = 0;
+    cl_rcl_line = 0;
+    cl_rcl_id = 0;
+    ring_in_data = 0;
+    cycle_limit = 400000;
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    fork
+      watchdog();
+    join_none
+    start();
+    case (test)
+      "workload": test_workload();
+      "slice": test_slice();
+      "random": test_random();
+      "starve": test_starve();
+      "recall": test_recall();
+      "oneway": test_one_way();
+      "config": test_config();
+      "errors": test_errors();
+      "reset": test_reset();
+      "crossing": test_crossing();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+    drain("end of test");
+    finish();
+  end
+
+  task automatic watchdog();
+    while (cycle < cycle_limit)
+      @(posedge clk);
+    model.fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
+    finish();
+  endtask
+
+  function automatic void finish();
+    $display("FIGURE first_credit_ns %.1f", worst_first_credit_ns);
+    $display("FIGURE cycles %0d", cycle);
+    $display("writes %0d, write-updates %0d, markers %0d, claims %0d, recalls %0d, lost in resets %0d, ring packets %0d",
+             model.accepted_count, model.pushed_count, model.marker_count, claims, recalls_sent, model.lost_count,
+             ring_packets);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  endfunction
+
+endmodule

@@ -1,0 +1,24 @@
+module fakeram_32x46 (
+  output reg [45:0] rd_out,
+  input [4:0] addr_in,
+  input we_in,
+  input [45:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [45:0] memory [0:31];
+
+  // Read data is defined only after a read, so a write or an idle edge leaves it unknown.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= {46{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {46{1'bx}};
+    end
+  end
+
+endmodule

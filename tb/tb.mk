@@ -1,0 +1,69 @@
+# TESTBENCH
+
+TB_DIR      := $(BUILD)/tb
+TB_TOP      := iwc_tb
+TB_SOURCES  := tb/iwc_model.sv tb/iwc_tb.sv
+TB_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram_32x46.v \
+               tb/models/ICGx1_ASAP7_75t_R.v
+TB_RTL      ?= $(sort $(wildcard rtl/*.v))
+TB_PERIOD   ?= 0.8695
+VERILATOR   ?= verilator
+SIM         ?= $(error SIM names the four-state simulator command and is set in tools/tools.mk)
+SIM_FLAGS   ?=
+
+# RUNS
+
+TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed
+
+TB_RUN_workload := +test=workload
+TB_RUN_slice    := +test=slice
+TB_RUN_random   := +test=random +seed=1
+TB_RUN_starve   := +test=starve +seed=2
+TB_RUN_recall   := +test=recall +seed=3
+TB_RUN_oneway   := +test=oneway +seed=4
+TB_RUN_config   := +test=config +seed=5
+TB_RUN_errors   := +test=errors +seed=6
+TB_RUN_reset    := +test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7
+TB_RUN_crossing := +test=crossing +seed=8
+TB_RUN_mixed    := +test=random +seed=9
+
+.PHONY: bench bench-sim bench-build
+
+# VERILATOR
+
+TB_BINARY := $(TB_DIR)/verilator/V$(TB_TOP)
+
+$(TB_BINARY): $(TB_SOURCES) $(TB_MODELS) $(TB_RTL)
+	mkdir -p $(TB_DIR)/verilator
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(TB_TOP) -Mdir $(TB_DIR)/verilator $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) \
+	  > $(TB_DIR)/verilator.log 2>&1 || (tail -40 $(TB_DIR)/verilator.log; exit 1)
+
+bench-build: $(TB_BINARY)
+
+$(TB_DIR)/runs/%.log: $(TB_BINARY)
+	mkdir -p $(TB_DIR)/runs
+	$(TB_BINARY) $(TB_RUN_$*) +period_ns=$(TB_PERIOD) > $@.tmp 2>&1; true
+	mv $@.tmp $@
+
+bench: $(foreach run,$(TB_RUNS),$(TB_DIR)/runs/$(run).log)
+	@$(call tb_report,$(TB_DIR)/runs)
+
+# A run passes when its last line is BENCH PASS. Lines that begin with "- " are the simulator's own trailer.
+tb_report = status=0; for run in $(TB_RUNS); do \
+	  result=$$(grep -v '^- ' $(1)/$$run.log | tail -1); \
+	  printf '%-10s %s\n' $$run "$$result"; \
+	  grep -h '^FIGURE' $(1)/$$run.log | sed 's/^/           /'; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# FOUR-STATE SIMULATOR
+
+$(TB_DIR)/sim/%.log: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL)
+	mkdir -p $(TB_DIR)/sim
+	$(SIM) $(SIM_FLAGS) --top $(TB_TOP) $(TB_SOURCES) $(TB_MODELS) $(TB_RTL) $(TB_RUN_$*) \
+	  +period_ns=$(TB_PERIOD) > $@.tmp 2>&1; true
+	mv $@.tmp $@
+
+bench-sim: $(foreach run,$(TB_RUNS),$(TB_DIR)/sim/$(run).log)
+	@$(call tb_report,$(TB_DIR)/sim)
