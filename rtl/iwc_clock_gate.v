@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated clock gating cell, with scan enable as its test enable.
+module iwc_clock_gate (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
