@@ -108,6 +108,27 @@ module iwc_commit (
     end
   end
 
+  // INITIAL CREDITS
+  // Nothing commits until the last initial credit has gone out, because
+  // iw_credit carries one credit a cycle. A marker accepted on an early
+  // credit is ready at once and would otherwise lose its credit.
+  reg [7:0] init_done_q;
+  reg [3:0] init_left;
+
+  wire init_pulse = (&init_done_q) & image_loaded & (|init_left);
+  wire init_over  = ~|init_left;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_q <= 8'h00;
+      init_left   <= POOL;
+    end else begin
+      init_done_q <= init_done;
+      if (init_pulse)
+        init_left <= init_left - 4'd1;
+    end
+  end
+
   // COMMIT SELECT
   // head: no older write of the stream is uncommitted. busy: the entry's
   // slice took a push_go in the last cycle. Both are formed a cycle ahead to
@@ -116,7 +137,8 @@ module iwc_commit (
   reg  [ENTRIES-1:0] head;
   reg  [ENTRIES-1:0] busy;
   reg  [ENTRIES-1:0] grant;
-  wire [ENTRIES-1:0] eligible = valid & ready & head & (marker | ({ENTRIES{llc_ready}} & ~busy));
+  wire [ENTRIES-1:0] eligible = valid & ready & head & {ENTRIES{init_over}}
+                              & (marker | ({ENTRIES{llc_ready}} & ~busy));
 
   always @* begin
     for (row = 0; row < ENTRIES; row = row + 1)
@@ -201,23 +223,6 @@ module iwc_commit (
         waits[row]  <= waits[row] & ~alloc_here;
         peer[row]   <= (peer[row] & ~alloc_here) | (alloc_here & {ENTRIES{same_slice[row]}});
       end
-    end
-  end
-
-  // INITIAL CREDITS
-  reg [7:0] init_done_q;
-  reg [3:0] init_left;
-
-  wire init_pulse = (&init_done_q) & image_loaded & (|init_left);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      init_done_q <= 8'h00;
-      init_left   <= POOL;
-    end else begin
-      init_done_q <= init_done;
-      if (init_pulse)
-        init_left <= init_left - 4'd1;
     end
   end
 

@@ -1,7 +1,6 @@
 // Toggle handshake that carries one held word between two clock domains.
 module iwc_crossing #(
-  parameter             WIDTH      = 8,
-  parameter [WIDTH-1:0] HOLD_RESET = {WIDTH{1'b0}}
+  parameter WIDTH = 8
 ) (
   input  wire             send_clk,
   input  wire             send_rst_n,
@@ -17,6 +16,7 @@ module iwc_crossing #(
   reg             req;
   reg             open;
   reg             pending;
+  reg             filled;          // hold carries a word sent since the reset
   reg [WIDTH-1:0] hold;
   reg             ack;
   reg             need;
@@ -42,22 +42,30 @@ module iwc_crossing #(
   wire done  = open & quiet;
   wire start = quiet & ~open & (pending | need_seen);
 
+  // The reset can toggle req. It also clears filled, so the receiver echoes
+  // that toggle without taking a word, and hold keeps its last word so that
+  // a transfer in flight is never torn.
   always @(posedge send_clk) begin
     if (!send_rst_n) begin
       req     <= 1'b0;
       open    <= 1'b0;
       pending <= 1'b1;
-      hold    <= HOLD_RESET;
+      filled  <= 1'b0;
     end else begin
       if (start) begin
-        req  <= ~req;
-        open <= 1'b1;
-        hold <= send_data;
+        req    <= ~req;
+        open   <= 1'b1;
+        filled <= 1'b1;
       end else if (done) begin
         open <= 1'b0;
       end
       pending <= send_request | (pending & ~start);
     end
+  end
+
+  always @(posedge send_clk) begin
+    if (send_rst_n && start)
+      hold <= send_data;
   end
 
   // An echo while the receiver still asks for a word was taken in its reset
@@ -77,7 +85,9 @@ module iwc_crossing #(
     ack <= req_seen;
   end
 
-  assign recv_take = req_seen ^ ack;
+  // filled is read without a synchronizer, like hold. It falls only in the
+  // sender's reset, after which the sender sends its word again.
+  assign recv_take = (req_seen ^ ack) & filled;
 
   always @(posedge recv_clk) begin
     if (!recv_rst_n)

@@ -16,8 +16,6 @@ module iwc_ring (
   input  wire [77:0] status
 );
 
-  localparam [87:0] IMAGE_RESET = {8'h00, 16'h0000, 16'h0000, 16'h8888, 32'hffff_ffff};
-
   reg        live;
   reg [31:0] way_mask;        // class c in bits 8c+7:8c
   reg [15:0] claim_limit;     // class c in bits 4c+3:4c
@@ -124,8 +122,7 @@ module iwc_ring (
 
   // IMAGE TO THE MESH
   iwc_crossing #(
-    .WIDTH      (88),
-    .HOLD_RESET (IMAGE_RESET)
+    .WIDTH (88)
   ) u_image (
     .send_clk     (ring_clk),
     .send_rst_n   (ring_rst_n),
