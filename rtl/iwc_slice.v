@@ -1,6 +1,6 @@
 // One slice of the inbound write cache: 256 lines in 8 ways by 32 sets, hardened once.
 module iwc_slice #(
-  parameter PENDING_ENTRIES = 6
+  parameter PENDING_ENTRIES = 8
 ) (
   input  wire          clk,
   input  wire          rst_n,

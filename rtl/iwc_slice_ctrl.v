@@ -1,6 +1,6 @@
 // Slice pipeline control: issue, line match, the allocate, merge or park decision, and the tag SRAMs.
 module iwc_slice_ctrl #(
-  parameter PENDING_ENTRIES = 6
+  parameter PENDING_ENTRIES = 8
 ) (
   input  wire                        clk,
   input  wire                        rst_n,

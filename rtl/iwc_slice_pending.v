@@ -1,6 +1,6 @@
 // Pending-write entries that hold parked writes with their cause, and pick the oldest replay.
 module iwc_slice_pending #(
-  parameter PENDING_ENTRIES = 6
+  parameter PENDING_ENTRIES = 8
 ) (
   input  wire                        clk,
   input  wire                        rst_n,
