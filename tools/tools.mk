@@ -1,0 +1,35 @@
+# PROGRAMS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# SYNTHESIS
+# The script takes its inputs from the environment (DESIGN, RTL_FILES, LIB_FILES and so on).
+SYNTH = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+SDC_HELPER_DIR ?= /opt/signoff
+
+# PLACE AND ROUTE
+# Flow scripts keep to OpenROAD commands; PNR_HOOK holds the router's own settings.
+PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOK = $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
+
+# PICTURES
+# The router draws no picture, so layouts go to OpenROAD as DEF.
+VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# SIMULATION
+SIM = $(POPPY) sim --threads $(THREADS)
+SIM_VERILATE = $(POPPY) verilate
+SIM_ELAB = $(POPPY) elab
+SIM_CELL_OPTIONS = -nospecify
+SIM_TOP = --top
+
+# EQUIVALENCE
+EQUIV = $(EQCHECK) --config
+EQUIV_REF = $(GATESYN) ref
