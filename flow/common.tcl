@@ -1,0 +1,233 @@
+namespace eval flow {
+    variable dir [file dirname [file normalize [info script]]]
+    variable level ""
+    variable stage ""
+    variable out ""
+}
+
+proc flow::setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# STAGE START AND END
+proc flow::read_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] { read_liberty -corner slow $lib }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)] { read_liberty -corner fast $lib }
+}
+
+proc flow::open {level stage {previous ""}} {
+    variable dir
+    set flow::level $level
+    set flow::stage $stage
+    set flow::out $::env(LEVEL_DIR)
+    file mkdir $flow::out/reports
+
+    if {$previous eq ""} {
+        read_lef $::env(TECH_LEF)
+        foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+        read_libraries
+        read_verilog $::env(NETLIST)
+        link_design $level
+    } else {
+        read_libraries
+        read_db $flow::out/$previous.odb
+    }
+
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+    uplevel #0 [list source [file join $dir $level setup.tcl]]
+    if {$previous ne ""} { routing_layers }
+    hook constraints
+}
+
+# The router's own settings live outside the flow, in the file that PNR_HOOK names.
+proc flow::hook {point} {
+    set file [setting PNR_HOOK]
+    if {$file eq ""} return
+    uplevel #0 [list source $file]
+    if {[info commands ::pnr_hook::$point] ne ""} { ::pnr_hook::$point $flow::level $flow::stage }
+}
+
+proc flow::save {} {
+    variable out
+    variable stage
+    hook save
+    write_db $out/$stage.odb
+    write_def $out/$stage.def
+    write_verilog $out/$stage.v
+}
+
+# REPORTS
+proc flow::is_physical {master} {
+    set kind [$master getType]
+    expr {[string match "CORE_WELLTAP*" $kind] || [string match "CORE_SPACER*" $kind] || [string match "ENDCAP*" $kind]
+          || [string match "DECAP*" [$master getName]] || [string match "FILLER*" [$master getName]]}
+}
+
+proc flow::cell_summary {} {
+    set block [ord::get_db_block]
+    set counts [dict create cells 0 macros 0 taps 0 flops 0 scan_flops 0 cell_area 0.0 tap_area 0.0 macro_area 0.0 lvt 0 rvt 0 slvt 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+        } elseif {[is_physical $master]} {
+            dict incr counts taps
+            dict set counts tap_area [expr {[dict get $counts tap_area] + $area}]
+        } else {
+            set name [$master getName]
+            dict incr counts cells
+            dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+            if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+            if {[string match SDF* $name]} { dict incr counts scan_flops }
+            switch -glob $name {
+                *_ASAP7_75t_SL { dict incr counts slvt }
+                *_ASAP7_75t_L { dict incr counts lvt }
+                *_ASAP7_75t_R { dict incr counts rvt }
+            }
+        }
+    }
+    return $counts
+}
+
+proc flow::report {} {
+    variable out
+    variable stage
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set metrics [cell_summary]
+    foreach {name box} [list die $die core $core] {
+        dict set metrics ${name}_width_um [expr {[$box dx] / double($unit)}]
+        dict set metrics ${name}_height_um [expr {[$box dy] / double($unit)}]
+        dict set metrics ${name}_area_um2 [expr {[$box dx] * [$box dy] / pow($unit, 2)}]
+    }
+    set used [expr {[dict get $metrics cell_area] + [dict get $metrics tap_area] + [dict get $metrics macro_area]}]
+    dict set metrics utilization_pct [expr {100.0 * $used / [dict get $metrics core_area_um2]}]
+    set cells [dict get $metrics cells]
+    dict set metrics slvt_pct [expr {$cells ? 100.0 * [dict get $metrics slvt] / $cells : 0}]
+
+    if {[llength [all_clocks]]} {
+        foreach corner {slow fast} {
+            dict set metrics setup_wns_${corner}_ns [expr {min(0, [worst_slack -max -corner $corner]) / 1000.0}]
+            dict set metrics setup_tns_${corner}_ns [expr {[total_negative_slack -max -corner $corner] / 1000.0}]
+        }
+        report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 1 > $out/reports/$stage.setup.txt
+        report_checks -path_delay max -corner slow -group_path_count 200 -format end > $out/reports/$stage.setup_ends.txt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/$stage.electrical.txt
+    }
+
+    set handle [::open $out/reports/$stage.metrics w]
+    dict for {name value} $metrics {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} { set value [format %.4f $value] }
+        puts $handle "$name $value"
+    }
+    close $handle
+    puts "FLOW [string toupper $stage]: [dict get $metrics cells] cells, utilization [format %.1f [dict get $metrics utilization_pct]]%"
+    if {[dict exists $metrics setup_wns_slow_ns]} {
+        puts "FLOW [string toupper $stage]: setup WNS [dict get $metrics setup_wns_slow_ns] ns, TNS [dict get $metrics setup_tns_slow_ns] ns at the slow corner"
+    }
+}
+
+# GEOMETRY
+proc flow::dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc flow::snap {value step} { expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0} }
+
+proc flow::master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($unit)}] [expr {[$master getHeight] / double($unit)}]
+}
+
+proc flow::insts_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# Pins of one group go in order into their stretch of an edge; place_pins then puts them on free tracks.
+proc flow::pin_groups {edge start end groups} {
+    set total 0
+    foreach group $groups { incr total [llength $group] }
+    set pitch [expr {($end - $start) / double($total)}]
+    set at $start
+    foreach group $groups {
+        if {![llength $group]} continue
+        set next [expr {$at + $pitch * [llength $group]}]
+        set_io_pin_constraint -pin_names $group -region $edge:[format %.3f $at]-[format %.3f $next] -group -order
+        set at $next
+    }
+}
+
+proc flow::ports {args} {
+    set names {}
+    foreach pattern $args {
+        set found {}
+        foreach port [get_ports $pattern] { lappend found [get_full_name $port] }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+proc flow::bus_bits {bus low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$bus\[$bit\]" }
+    return $names
+}
+
+# DATA FLOW
+# The nearest port behind a pin, by a search back through cells and registers; nets of more
+# than 64 pins (clocks, resets, enables) are not followed.
+proc flow::nearest_port {iterm pattern {limit 20000}} {
+    set queue [list [$iterm getNet]]
+    set seen [dict create]
+    for {set next 0} {$next < [llength $queue] && $next < $limit} {incr next} {
+        set net [lindex $queue $next]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { return [$bterm getName] }
+        }
+        if {[llength [$net getITerms]] > 64} continue
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            foreach input [[$pin getInst] getITerms] {
+                if {[$input isInputSignal]} { lappend queue [$input getNet] }
+            }
+        }
+    }
+    return ""
+}
+
+proc flow::bit_index {name} {
+    if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
+    return -1
+}
+
+# AFTER THE CLOCK TREE
+# Port budgets count from the mean clock arrival at the registers, so the constraints are read
+# again once the tree stands, and repair works on the propagated clocks.
+proc flow::after_tree {hold_margin} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+}
+
+# The delay cells that hold repair needs are among those barred for pin access.
+proc flow::free_delay_cells {} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}

@@ -1,0 +1,172 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS := LVT RVT SLVT
+cell_libs = $(foreach vt,$(THRESHOLDS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call cell_libs,SS)
+FAST_LIBS := $(call cell_libs,FF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAMS := fakeram_256x128 fakeram_256x64 fakeram_32x46
+SRAM_LEFS := $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
+SRAM_LIBS := $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# Flops without QN have no scan twin, and the xp sizes crowd the pins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# DESIGN
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SIGNOFF_MODE ?= func
+PENDING_ENTRIES ?=
+iwc_slice_SDC ?= constraints/iwc_slice.sdc
+iwc_SDC ?= constraints/iwc.sdc
+iwc_slice_PARAMETERS := $(if $(PENDING_ENTRIES),PENDING_ENTRIES=$(PENDING_ENTRIES))
+iwc_PARAMETERS :=
+iwc_slice_BLACKBOXES :=
+iwc_BLACKBOXES := iwc_slice
+
+# The top reads the slice as a block, by the abstract and timing views of its last stage.
+SLICE_VIEW_STAGE ?= place
+SLICE_VIEWS := $(BUILD)/iwc_slice/views
+iwc_slice_MACRO_LEFS := $(SRAM_LEFS)
+iwc_slice_MACRO_SLOW_LIBS := $(SRAM_LIBS)
+iwc_slice_MACRO_FAST_LIBS := $(SRAM_LIBS)
+iwc_MACRO_LEFS := $(SLICE_VIEWS)/iwc_slice.lef
+iwc_MACRO_SLOW_LIBS := $(SLICE_VIEWS)/iwc_slice_slow.lib
+iwc_MACRO_FAST_LIBS := $(SLICE_VIEWS)/iwc_slice_fast.lib
+
+STAGES := floorplan pdn place cts route final
+LEVELS := iwc_slice iwc
+
+# CONTENT SIGNATURES
+# A stage runs again only when the content of one of its inputs has changed: its signature
+# file is rewritten only then, and make compares dates against it alone.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/outline.tcl $(PNR_HOOK)
+
+# Environment of every synthesis and layout run of one level.
+level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
+    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+    MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" \
+    SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v
+
+define level_rules
+# SYNTHESIS OF $(1)
+$(BUILD)/$(1)/synth.sig: $(RTL_FILES) $($(1)_SDC) $(SYNTH_SCRIPT) $(filter-out %.lef,$($(1)_MACRO_SLOW_LIBS)) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(1) $($(1)_PARAMETERS) $(SIGNOFF_MODE) $(SYNTH_DONT_USE))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "synthesis $(1)"
+	@DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
+	LIB_FILES="$(SLOW_LIBS)" MACRO_LIB_FILES="$($(1)_MACRO_SLOW_LIBS)" \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
+	RTL_FILES="$(RTL_FILES)" RTL_PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SDC_FILE=$($(1)_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	/usr/bin/time -f '%e s %M kB' -o $(BUILD)/$(1)/logs/synth.time $(SYNTH) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log || true
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+.PHONY: $(1)-synth
+
+# FLOORPLAN OF $(1)
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIBRARY) \
+    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE))
+endef
+
+# Each later stage starts from the database of the stage before it.
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
+    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE))
+endef
+
+define run_rules
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout $(1) $(2)"
+	@$(call level_env,$(1)) /usr/bin/time -f '%e s %M kB' -o $(BUILD)/$(1)/logs/$(2).time \
+	    $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -h "^FLOW" $(BUILD)/$(1)/logs/$(2).log || true
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call run_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),\
+    $(eval $(call stage_rules,$(level),pdn,floorplan))\
+    $(eval $(call stage_rules,$(level),place,pdn))\
+    $(eval $(call stage_rules,$(level),cts,place))\
+    $(eval $(call stage_rules,$(level),route,cts))\
+    $(eval $(call stage_rules,$(level),final,route)))
+
+# SLICE VIEWS
+# Abstract and one timing view a corner, each corner in a session of its own, from the
+# constraints without driving cells.
+$(SLICE_VIEWS)/views.sig: $(BUILD)/iwc_slice/$(SLICE_VIEW_STAGE).odb flow/iwc_slice/views.tcl $(FLOW_LIBRARY) $(iwc_slice_SDC) FORCE
+	$(call signature,$(filter-out FORCE,$^),$(SLICE_VIEW_STAGE))
+
+$(SLICE_VIEWS)/iwc_slice.lef: $(SLICE_VIEWS)/views.sig
+	@mkdir -p $(SLICE_VIEWS) $(BUILD)/iwc_slice/logs
+	@echo "views iwc_slice $(SLICE_VIEW_STAGE)"
+	@for corner in slow fast; do \
+	    $(call level_env,iwc_slice) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) \
+	        $(PNR) flow/iwc_slice/views.tcl > $(BUILD)/iwc_slice/logs/views_$$corner.log 2>&1 \
+	        || { tail -30 $(BUILD)/iwc_slice/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(SLICE_VIEWS)/iwc_slice_slow.lib $(SLICE_VIEWS)/iwc_slice_fast.lib: $(SLICE_VIEWS)/iwc_slice.lef
+
+iwc_slice-views: $(SLICE_VIEWS)/iwc_slice.lef
+.PHONY: iwc_slice-views
+
+# TRIAL ROUTE OF THE TOP
+$(BUILD)/iwc/trial.sig: $(BUILD)/iwc/pdn.odb flow/iwc/setup.tcl flow/iwc/trial.tcl $(FLOW_LIBRARY) FORCE
+	$(call signature,$(filter-out FORCE,$^),$(THREADS))
+
+$(BUILD)/iwc/trial.odb: $(BUILD)/iwc/trial.sig
+	@mkdir -p $(BUILD)/iwc/logs
+	@echo "layout iwc trial"
+	@$(call level_env,iwc) $(PNR) flow/iwc/trial.tcl > $(BUILD)/iwc/logs/trial.log 2>&1 \
+	    || { tail -30 $(BUILD)/iwc/logs/trial.log; exit 1; }
+	@grep -h "^FLOW" $(BUILD)/iwc/logs/trial.log || true
+	@mkdir -p $(BUILD)/iwc/pictures
+	@$(KLAYOUT) -zz -r flow/congestion_map.py -rd layout=$(BUILD)/iwc/trial.def \
+	    -rd report=$(BUILD)/iwc/reports/trial.congestion.rpt -rd block=$(SLICE_VIEWS)/iwc_slice.lef \
+	    -rd out=$(BUILD)/iwc/pictures/trial_overflow.png
+
+iwc-trial: $(BUILD)/iwc/trial.odb
+.PHONY: iwc-trial
+
+# PICTURES
+# LEVEL and STAGE pick a saved layout, which is drawn as it stands.
+LEVEL ?= iwc
+STAGE ?= place
+picture:
+	@test -f $(BUILD)/$(LEVEL)/$(STAGE).def || { echo "no layout $(BUILD)/$(LEVEL)/$(STAGE).def"; exit 1; }
+	@$(call level_env,$(LEVEL)) STAGE=$(STAGE) $(VIEWER) flow/picture.tcl > $(BUILD)/$(LEVEL)/logs/picture_$(STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(LEVEL)/logs/picture_$(STAGE).log; exit 1; }
+.PHONY: picture
+
+synth: $(LEVELS:%=%-synth)
+place: iwc_slice-place iwc-place
+route: iwc_slice-route iwc-route
