@@ -69,8 +69,18 @@ module iwc (
   // hub's mesh chains bits 32 to 38 and the ring chain bit 39
   wire [31:0] slice_scan_out;
 
-  assign scan_out[31:0] = slice_scan_out;
+  // Slice chains reach the ports only in shift, so the long wires to the west edge carry no
+  // functional path.
+  assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
   assign scan_out[39:32] = 8'h0;
+
+  // SLICE RESETS
+  // One register a slice splits the reset's run across the die.
+  reg [7:0] slice_rst_n;
+
+  always @(posedge clk) begin
+    slice_rst_n <= {8{mesh_rst_n}};
+  end
 
   // SLICE PORTS
   wire [7:0]    wr_valid;
@@ -264,7 +274,7 @@ module iwc (
   // SLICES
   iwc_slice u_slice0 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:0]),
@@ -308,7 +318,7 @@ module iwc (
 
   iwc_slice u_slice1 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:4]),
@@ -352,7 +362,7 @@ module iwc (
 
   iwc_slice u_slice2 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[11:8]),
@@ -396,7 +406,7 @@ module iwc (
 
   iwc_slice u_slice3 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:12]),
@@ -440,7 +450,7 @@ module iwc (
 
   iwc_slice u_slice4 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[19:16]),
@@ -484,7 +494,7 @@ module iwc (
 
   iwc_slice u_slice5 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[23:20]),
@@ -528,7 +538,7 @@ module iwc (
 
   iwc_slice u_slice6 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[27:24]),
@@ -572,7 +582,7 @@ module iwc (
 
   iwc_slice u_slice7 (
     .clk             (clk),
-    .rst_n           (mesh_rst_n),
+    .rst_n           (slice_rst_n[7]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[31:28]),
