@@ -41,15 +41,17 @@ foreach inst $slices {
 }
 
 # The channels between slices and the margins beside them stay plain: the buses cross the rows
-# on M7, and nothing is placed there.
-foreach row_bottom [list $south_row $north_row] {
-    set row_top [expr {$row_bottom + $slice_height}]
-    create_blockage -region [list 0 $row_bottom $side_margin $row_top]
-    for {set column 0} {$column < 3} {incr column} {
-        set left [expr {$side_margin + ($column + 1) * $slice_width + $column * $slice_channel}]
-        create_blockage -region [list $left $row_bottom [expr {$left + $slice_channel}] $row_top]
+# on M7, and nothing is placed there. Rows in the two slice bands are removed, so that neither
+# taps nor cells can land in a channel.
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+foreach row [[ord::get_db_block] getRows] {
+    set y [expr {double([lindex [$row getOrigin] 1]) / $unit}]
+    foreach row_bottom [list $south_row $north_row] {
+        if {$y >= $row_bottom - 0.01 && $y < $row_bottom + $slice_height} {
+            odb::dbRow_destroy $row
+            break
+        }
     }
-    create_blockage -region [list [expr {$die_width - $side_margin}] $row_bottom $die_width $row_top]
 }
 
 # SOUTH EDGE PINS
@@ -88,8 +90,6 @@ if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
-# Rows in the channels beside the slices are too narrow for taps and are left out, so the
-# channels stay plain.
 set macro_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
