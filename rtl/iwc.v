@@ -82,6 +82,21 @@ module iwc (
     slice_rst_n <= {8{mesh_rst_n}};
   end
 
+  // CONFIGURATION COPIES
+  // The settings are registered once more near each half of the hub, because the run from the
+  // register copy to the far slices missed setup at placement.
+  reg [31:0] cfg_way_mask_west;
+  reg [31:0] cfg_way_mask_east;
+  reg [15:0] cfg_claim_limit_west;
+  reg [15:0] cfg_claim_limit_east;
+
+  always @(posedge clk) begin
+    cfg_way_mask_west    <= cfg_way_mask;
+    cfg_way_mask_east    <= cfg_way_mask;
+    cfg_claim_limit_west <= cfg_claim_limit;
+    cfg_claim_limit_east <= cfg_claim_limit;
+  end
+
   // SLICE PORTS
   wire [7:0]    wr_valid;
   wire [511:0]  wr_data;
@@ -89,6 +104,11 @@ module iwc (
   wire [39:0]   wr_line;
   wire [1:0]    wr_class;
   wire [3:0]    wr_tag;
+  wire [511:0]  wr_data_east;
+  wire [63:0]   wr_be_east;
+  wire [39:0]   wr_line_east;
+  wire [1:0]    wr_class_east;
+  wire [3:0]    wr_tag_east;
   wire [7:0]    wr_slot;
   wire [7:0]    rdy_valid;
   wire [31:0]   rdy_tag;
@@ -161,6 +181,11 @@ module iwc (
     .wr_line      (wr_line),
     .wr_class     (wr_class),
     .wr_tag       (wr_tag),
+    .wr_data_east  (wr_data_east),
+    .wr_be_east    (wr_be_east),
+    .wr_line_east  (wr_line_east),
+    .wr_class_east (wr_class_east),
+    .wr_tag_east   (wr_tag_east),
     .wr_slot      (wr_slot),
     .misaligned   (misaligned),
     .no_credit    (no_credit)
@@ -277,7 +302,7 @@ module iwc (
     .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[3:0]),
+    .scan_in         (scan_in[3:0] & {4{scan_en}}),
     .scan_out        (slice_scan_out[3:0]),
     .wr_valid        (wr_valid[0]),
     .wr_data         (wr_data),
@@ -309,8 +334,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[0]),
     .ack_id          (ack_id[1:0]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_west),
+    .cfg_claim_limit (cfg_claim_limit_west),
     .cfg_inject      (cfg_inject[0]),
     .parity_error    (parity_error[0]),
     .init_done       (init_done[0])
@@ -321,7 +346,7 @@ module iwc (
     .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:4]),
+    .scan_in         (scan_in[7:4] & {4{scan_en}}),
     .scan_out        (slice_scan_out[7:4]),
     .wr_valid        (wr_valid[1]),
     .wr_data         (wr_data),
@@ -353,8 +378,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[1]),
     .ack_id          (ack_id[3:2]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_west),
+    .cfg_claim_limit (cfg_claim_limit_west),
     .cfg_inject      (cfg_inject[1]),
     .parity_error    (parity_error[1]),
     .init_done       (init_done[1])
@@ -365,14 +390,14 @@ module iwc (
     .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[11:8]),
+    .scan_in         (scan_in[11:8] & {4{scan_en}}),
     .scan_out        (slice_scan_out[11:8]),
     .wr_valid        (wr_valid[2]),
-    .wr_data         (wr_data),
-    .wr_be           (wr_be),
-    .wr_line         (wr_line),
-    .wr_class        (wr_class),
-    .wr_tag          (wr_tag),
+    .wr_data         (wr_data_east),
+    .wr_be           (wr_be_east),
+    .wr_line         (wr_line_east),
+    .wr_class        (wr_class_east),
+    .wr_tag          (wr_tag_east),
     .wr_slot         (wr_slot[2]),
     .rdy_valid       (rdy_valid[2]),
     .rdy_tag         (rdy_tag[11:8]),
@@ -397,8 +422,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[2]),
     .ack_id          (ack_id[5:4]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_east),
+    .cfg_claim_limit (cfg_claim_limit_east),
     .cfg_inject      (cfg_inject[2]),
     .parity_error    (parity_error[2]),
     .init_done       (init_done[2])
@@ -409,14 +434,14 @@ module iwc (
     .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:12]),
+    .scan_in         (scan_in[15:12] & {4{scan_en}}),
     .scan_out        (slice_scan_out[15:12]),
     .wr_valid        (wr_valid[3]),
-    .wr_data         (wr_data),
-    .wr_be           (wr_be),
-    .wr_line         (wr_line),
-    .wr_class        (wr_class),
-    .wr_tag          (wr_tag),
+    .wr_data         (wr_data_east),
+    .wr_be           (wr_be_east),
+    .wr_line         (wr_line_east),
+    .wr_class        (wr_class_east),
+    .wr_tag          (wr_tag_east),
     .wr_slot         (wr_slot[3]),
     .rdy_valid       (rdy_valid[3]),
     .rdy_tag         (rdy_tag[15:12]),
@@ -441,8 +466,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[3]),
     .ack_id          (ack_id[7:6]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_east),
+    .cfg_claim_limit (cfg_claim_limit_east),
     .cfg_inject      (cfg_inject[3]),
     .parity_error    (parity_error[3]),
     .init_done       (init_done[3])
@@ -453,7 +478,7 @@ module iwc (
     .rst_n           (slice_rst_n[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:16]),
+    .scan_in         (scan_in[19:16] & {4{scan_en}}),
     .scan_out        (slice_scan_out[19:16]),
     .wr_valid        (wr_valid[4]),
     .wr_data         (wr_data),
@@ -485,8 +510,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[4]),
     .ack_id          (ack_id[9:8]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_west),
+    .cfg_claim_limit (cfg_claim_limit_west),
     .cfg_inject      (cfg_inject[4]),
     .parity_error    (parity_error[4]),
     .init_done       (init_done[4])
@@ -497,7 +522,7 @@ module iwc (
     .rst_n           (slice_rst_n[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[23:20]),
+    .scan_in         (scan_in[23:20] & {4{scan_en}}),
     .scan_out        (slice_scan_out[23:20]),
     .wr_valid        (wr_valid[5]),
     .wr_data         (wr_data),
@@ -529,8 +554,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[5]),
     .ack_id          (ack_id[11:10]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_west),
+    .cfg_claim_limit (cfg_claim_limit_west),
     .cfg_inject      (cfg_inject[5]),
     .parity_error    (parity_error[5]),
     .init_done       (init_done[5])
@@ -541,14 +566,14 @@ module iwc (
     .rst_n           (slice_rst_n[6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[27:24]),
+    .scan_in         (scan_in[27:24] & {4{scan_en}}),
     .scan_out        (slice_scan_out[27:24]),
     .wr_valid        (wr_valid[6]),
-    .wr_data         (wr_data),
-    .wr_be           (wr_be),
-    .wr_line         (wr_line),
-    .wr_class        (wr_class),
-    .wr_tag          (wr_tag),
+    .wr_data         (wr_data_east),
+    .wr_be           (wr_be_east),
+    .wr_line         (wr_line_east),
+    .wr_class        (wr_class_east),
+    .wr_tag          (wr_tag_east),
     .wr_slot         (wr_slot[6]),
     .rdy_valid       (rdy_valid[6]),
     .rdy_tag         (rdy_tag[27:24]),
@@ -573,8 +598,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[6]),
     .ack_id          (ack_id[13:12]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_east),
+    .cfg_claim_limit (cfg_claim_limit_east),
     .cfg_inject      (cfg_inject[6]),
     .parity_error    (parity_error[6]),
     .init_done       (init_done[6])
@@ -585,14 +610,14 @@ module iwc (
     .rst_n           (slice_rst_n[7]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[31:28]),
+    .scan_in         (scan_in[31:28] & {4{scan_en}}),
     .scan_out        (slice_scan_out[31:28]),
     .wr_valid        (wr_valid[7]),
-    .wr_data         (wr_data),
-    .wr_be           (wr_be),
-    .wr_line         (wr_line),
-    .wr_class        (wr_class),
-    .wr_tag          (wr_tag),
+    .wr_data         (wr_data_east),
+    .wr_be           (wr_be_east),
+    .wr_line         (wr_line_east),
+    .wr_class        (wr_class_east),
+    .wr_tag          (wr_tag_east),
     .wr_slot         (wr_slot[7]),
     .rdy_valid       (rdy_valid[7]),
     .rdy_tag         (rdy_tag[31:28]),
@@ -617,8 +642,8 @@ module iwc (
     .rcl_id          (rcl_id),
     .ack_valid       (ack_valid[7]),
     .ack_id          (ack_id[15:14]),
-    .cfg_way_mask    (cfg_way_mask),
-    .cfg_claim_limit (cfg_claim_limit),
+    .cfg_way_mask    (cfg_way_mask_east),
+    .cfg_claim_limit (cfg_claim_limit_east),
     .cfg_inject      (cfg_inject[7]),
     .parity_error    (parity_error[7]),
     .init_done       (init_done[7])

@@ -25,6 +25,11 @@ module iwc_ingress (
   output reg  [39:0]  wr_line,
   output reg  [1:0]   wr_class,
   output reg  [3:0]   wr_tag,
+  output reg  [511:0] wr_data_east,   // copy for the east columns
+  output reg  [63:0]  wr_be_east,
+  output reg  [39:0]  wr_line_east,
+  output reg  [1:0]   wr_class_east,
+  output reg  [3:0]   wr_tag_east,
   input  wire [7:0]   wr_slot,
 
   output wire         misaligned,
@@ -146,6 +151,8 @@ module iwc_ingress (
   wire       bypass      = |bypass_to;
   wire       head_sent   = |head_to;
 
+  // The dispatch register is kept twice, one copy for the west columns and one for the east,
+  // because a single copy missed setup at the far slices by 80 ps at placement.
   // The data is loaded whether or not a slot is free; wr_valid alone says
   // that it was sent, which keeps the slot check off the wide select
   wire             dispatch_clk;
@@ -164,6 +171,11 @@ module iwc_ingress (
     wr_line  <= next_entry[WIDTH-10 -: 40];
     wr_be    <= next_entry[575:512];
     wr_data  <= next_entry[511:0];
+    wr_tag_east   <= next_entry[WIDTH-4 -: 4];
+    wr_class_east <= next_entry[WIDTH-8 -: 2];
+    wr_line_east  <= next_entry[WIDTH-10 -: 40];
+    wr_be_east    <= next_entry[575:512];
+    wr_data_east  <= next_entry[511:0];
   end
 
   always @(posedge clk) begin
