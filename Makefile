@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all bench model synth place route signoff clean
+.PHONY: all bench model synth place route signoff clean ci
 
 all: place
 
@@ -12,6 +12,41 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/dft.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+# Each step is run and counted; the last line gives the totals.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := lock function place early_slice early_top floorplan slvt cases flow_gate
+
+ci_lock        = signoff lock
+ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+ci_place       = $(MAKE) --no-print-directory place THREADS=8
+ci_early_slice = signoff run signoff/iwc_slice.toml --early $(BUILD)/iwc_slice/place.def --out $(CI_DIR)/early_slice
+ci_early_top   = signoff run signoff/iwc.toml --early $(BUILD)/iwc/place.def --out $(CI_DIR)/early_top
+ci_floorplan   = $(MAKE) --no-print-directory check-floorplan
+ci_slvt        = $(MAKE) --no-print-directory check-slvt
+ci_cases       = $(MAKE) --no-print-directory check-cases
+ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice iwc
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    case $$step in \
+	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; place) command='$(ci_place)' ;; \
+	        early_slice) command='$(ci_early_slice)' ;; early_top) command='$(ci_early_top)' ;; \
+	        floorplan) command='$(ci_floorplan)' ;; slvt) command='$(ci_slvt)' ;; cases) command='$(ci_cases)' ;; \
+	        flow_gate) command='$(ci_flow_gate)' ;; \
+	    esac; \
+	    echo "=== $$step: $$command"; \
+	    if $$command > $(CI_DIR)/$$step.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	    tail -15 $(CI_DIR)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+.PHONY: ci
