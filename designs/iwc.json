@@ -70,7 +70,8 @@
       "+test=errors +seed=6",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=slices +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -338,6 +338,14 @@ package iwc_model_pkg;
       return pending.size();
     endfunction
 
+    // An uncommitted write with enables to the line
+    function bit has_write(bit [39:0] line);
+      foreach (pending[i])
+        if (!pending[i].marker && pending[i].line == line)
+          return 1;
+      return 0;
+    endfunction
+
     // The next data write of the slice takes the parity flip; the caller sends that write next.
     function void flip_on_write(bit [39:0] line);
       for (int i = pending.size() - 1; i >= 0; i--)

@@ -182,6 +182,7 @@ module iwc_tb;
   int        ha_stale[$];
   longint    ha_stale_release;
   int        ha_stale_delay;
+  bit [39:0] reset_recalls[$];
   bit        ha_hold_all;
   bit        ha_hold_line[bit [39:0]];
   int        ha_grant_min = 0;
@@ -192,6 +193,7 @@ module iwc_tb;
   int        ha_stray;
   int        ha_extra;
   int        slice_claim_limit;
+  longint    ha_claim_cycle[bit [39:0]];
   longint    claims;
   longint    recalls_sent;
 
@@ -333,6 +335,13 @@ module iwc_tb;
     return count;
   endfunction
 
+  function automatic bit claim_open(bit [39:0] line);
+    foreach (ha_open[id])
+      if (ha_open[id].line == line)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit line_owned(bit [39:0] line);
     if (ha_owned.exists(line))
       return 1;
@@ -378,6 +387,8 @@ module iwc_tb;
       if (rc_first_credit < 0) begin
         rc_first_credit = cycle - 1;
         check_first_credit();
+        if (ring_rst_n !== 1'b1 || ring_release_ns > previous_edge_ns)
+          model.fail("first iw_credit after a mesh reset before the ring node left its reset to send the register image");
       end
       if (rc_received <= RC_POOL && cycle - 1 != rc_first_credit + rc_received - 1)
         model.fail($sformatf("initial credit %0d not in consecutive cycles", rc_received));
@@ -481,6 +492,9 @@ module iwc_tb;
                              cl_req_id[5:3], slice_of(cl_req_line)));
       if (ha_open.exists(int'(cl_req_id)))
         model.fail($sformatf("claim ID %h reused while its claim is open", cl_req_id));
+      if (!model.has_write(cl_req_line))
+        model.fail($sformatf("claim request for line %h, which no uncommitted write needs", cl_req_line));
+      ha_claim_cycle[cl_req_line] = cycle;
       claim.line = cl_req_line;
       claim.due = cycle + random.range(ha_grant_min, ha_grant_max);
       ha_open[int'(cl_req_id)] = claim;
@@ -777,6 +791,9 @@ module iwc_tb;
     @(negedge clk);
     if (first_recall != 0)
       ha_recall_queue.push_back(first_recall);
+    foreach (reset_recalls[i])
+      ha_recall_queue.push_back(reset_recalls[i]);
+    reset_recalls.delete();
     #(start_ns + period_ns * (MESH_RESET_CYCLES - 3) - $realtime);
     reset_noise = 0;
     #(start_ns + period_ns * MESH_RESET_CYCLES - $realtime);
@@ -1275,6 +1292,8 @@ module iwc_tb;
                              x, y));
       ha_hold_line.delete(y);
       drain("withdraw");
+      if (!ha_claim_cycle.exists(x) || ha_claim_cycle[x] < hold_start)
+        model.fail($sformatf("line %h was not claimed again after its recall", x));
     end
 
     // withdraw racing the commit: recall of a lone hit at each offset
@@ -1286,6 +1305,15 @@ module iwc_tb;
       cycles(offset);
       ha_recall_queue.push_back(x);
       drain($sformatf("withdraw race at offset %0d", offset));
+    end
+
+    // four recalls in a row, so that every recall ID reaches every slice
+    for (int slice = 0; slice < 8; slice++)
+      own_line(slice_line(base + 40'h4000, slice, 3), slice % 4);
+    for (int round = 0; round < 8; round++) begin
+      for (int id = 0; id < RECALL_POOL; id++)
+        ha_recall_queue.push_back(slice_line(base + 40'h4000, (round + id) % 8, 3));
+      drain("recall IDs across slices");
     end
 
     // random recalls in traffic
@@ -1313,23 +1341,31 @@ module iwc_tb;
     bit [39:0] base;
     bit [39:0] l;
     bit [39:0] l2;
+    bit [39:0] l3;
+    longint recall_at;
     bit [39:0] pool[$];
     base = random_line() & ~40'h7ff;
     one_way_classes();
     slice_claim_limit = 2;
 
-    // a write parked behind a pending push of a line that is then recalled, while a younger write of its
-    // stream takes the only way of its class (streams 0 to 3 use way 0, streams 4 to 7 way 1)
+    // a write parked behind a pending push of a line that is then recalled, while younger writes of its
+    // stream and of another stream miss in its set (streams 0 to 3 use way 0, streams 4 to 7 way 1)
     for (int offset = 0; offset < 24; offset++) begin
       l = slice_line(base + 40'(offset * 2048), offset % 8, offset % 32);
       l2 = set_neighbour(l, 1);
+      l3 = set_neighbour(l, 2);
       own_line(l, 0);
       send_full(0, l);
       send(4, l, random.line_data(), offset % 2 ? '1 : random.byte_enables());
       send_full(4, l2);
+      send(5, l3, random.line_data(), offset % 3 ? '1 : random.byte_enables());
       cycles(offset);
+      recall_at = cycle;
       ha_recall_queue.push_back(l);
       drain($sformatf("parked write on a recalled line, offset %0d", offset));
+      if (ha_claim_cycle[l] > recall_at && ha_claim_cycle[l3] > recall_at && ha_claim_cycle[l3] < ha_claim_cycle[l])
+        model.fail($sformatf("line %h of stream 5 claimed before the older write of line %h that was parked in its set",
+                             l3, l));
     end
 
     // a one-way class evicts its own line, and a line outside a new mask still hits
@@ -1451,12 +1487,14 @@ module iwc_tb;
     bit [39:0] b;
     bit [39:0] c;
     int slice;
+    int first;
     base = random_line() & ~40'h7ff;
     model.strict_whole = 1;
 
-    // parity flip on a full line, kept through a merge, cleared by a write of byte 0
-    for (int round = 0; round < 2; round++) begin
-      slice = random.range(0, 7);
+    // parity flip on a full line of every slice, kept through a merge, cleared by a write of byte 0
+    first = random.range(0, 7);
+    for (int round = 0; round < 8; round++) begin
+      slice = (first + round) % 8;
       a = slice_line(base + 40'(round * 4096), slice, 1);
       b = slice_line(base + 40'(round * 4096), slice, 2);
       c = slice_line(base + 40'(round * 4096), slice, 3);
@@ -1543,6 +1581,7 @@ module iwc_tb;
   task automatic test_reset();
     bit [39:0] base;
     bit [39:0] line;
+    bit [15:0] map;
     base = random_line() & ~40'h7ff;
     for (int i = 0; i < 40; i++)
       background_pool.push_back(base + 40'(i * 3));
@@ -1659,6 +1698,60 @@ module iwc_tb;
     end
     check_status("first writes after a mesh reset");
 
+    // a class map that lands while rst_n is low reaches the writes sent on the first credits
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 8; s++)
+        map[2*s +: 2] = 2'(random.range(1, 3));
+      ring_idle();
+      ring_write(REG_CLASS_MAP_LO, map);
+      while (ring_queue.size() > 0)
+        @(negedge ring_clk);
+      mesh_reset();
+      for (int s = 0; s < 8; s++)
+        send(s, base + 40'h980 + 40'(8 * round + s), random.line_data(), '1);
+      wait_credits("map written in a mesh reset");
+      drain("map written in a mesh reset");
+    end
+    expect_register(REG_CLASS_MAP_LO, map, "map written in a mesh reset");
+
+    // the mesh side waits for its image while the ring stays in reset well past the tag clear
+    for (int round = 0; round < 2; round++) begin
+      assert_point(1);
+      fork
+        begin
+          ring_rst_n = 1'b0;
+          model.ring_reset_begin();
+          #(ring_period_ns * (10 + 2 * round));
+          ring_rst_n = 1'b1;
+          ring_release_ns = $realtime;
+        end
+        begin
+          #(ring_period_ns * 0.5);
+          mesh_low(0, 0);
+        end
+      join
+      for (int s = 0; s < 4; s++)
+        send(s, base + 40'h9a0 + 40'(4 * round + s), random.line_data(), '1);
+      wait_credits("ring held in reset");
+      drain("ring held in reset");
+    end
+    ring_write(REG_CLASS_MAP_LO, 16'h1be4);
+    ring_settle();
+
+    // recalls outstanding at a mesh reset are dropped, and all four credits are used at the first counting edge
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < RECALL_POOL; i++)
+        own_line(base + 40'h9c0 + 40'(i));
+      for (int i = 0; i < RECALL_POOL; i++)
+        ha_recall_queue.push_back(base + 40'h9c0 + 40'(i));
+      cycles(round + 1);
+      for (int i = 0; i < RECALL_POOL; i++)
+        reset_recalls.push_back(base + 40'h9c0 + 40'(i + round));
+      mesh_reset();
+      wait_credits("recall credits after a mesh reset");
+      drain("recall credits after a mesh reset");
+    end
+
     // mesh reset with a claim open and its grant delayed past the first counting edge
     line = base + 40'h600;
     ha_hold_line[line] = 1;
@@ -1673,6 +1766,295 @@ module iwc_tb;
     drain("grant delayed across a mesh reset");
     check_status("grant delayed across a mesh reset");
     ha_stale_delay = 0;
+  endtask
+
+  // SLICE SCENARIOS
+
+  int pending_entries;
+
+  task automatic wait_claim(bit [39:0] line, string where);
+    int guard;
+    guard = 0;
+    while (!claim_open(line) && guard < 400) begin
+      cycles(1);
+      guard++;
+    end
+    if (!claim_open(line))
+      model.fail($sformatf("%s: no claim request for line %h", where, line));
+  endtask
+
+  task automatic wait_committed(bit [39:0] line, string where);
+    int guard;
+    guard = 0;
+    while ((rc_queue.size() > 0 || model.has_write(line)) && guard < 600) begin
+      cycles(1);
+      guard++;
+    end
+    if (rc_queue.size() > 0 || model.has_write(line))
+      model.fail($sformatf("%s: write to line %h not committed after %0d cycles", where, line, guard));
+  endtask
+
+  // Class-2 misses park behind a held claim until a hit queued behind them stalls, which happens once the
+  // slice has no pending-write entry left. The count sizes the reserved-way scenario.
+  task automatic measure_pending(bit [39:0] base);
+    bit [39:0] held;
+    bit [39:0] hit;
+    int guard;
+    hit = slice_line(base, 0, 1);
+    own_line(hit, 0);
+    held = slice_line(base, 0, 2);
+    ha_hold_line[held] = 1;
+    send_full(8, held);
+    wait_claim(held, "pending entries");
+    pending_entries = 0;
+    for (int i = 0; i < 10; i++) begin
+      send_full(9, slice_line(base, 0, 3 + i));
+      send_full(0, hit);
+      guard = 0;
+      while ((rc_queue.size() > 0 || model.has_write(hit)) && guard < 80) begin
+        cycles(1);
+        guard++;
+      end
+      if (rc_queue.size() > 0 || model.has_write(hit))
+        break;
+      pending_entries++;
+    end
+    pending_entries++;
+    if (verbose)
+      $display("cycle %0d: %0d pending-write entries", cycle, pending_entries);
+    ha_hold_line.delete(held);
+    drain("pending entries");
+  endtask
+
+  // Ten hits wait for LLC credits, so that every clean queue entry of the slice holds a ready write
+  task automatic fill_clean(bit [39:0] base, int slice);
+    bit [39:0] lines[10];
+    int count;
+    int guard;
+    foreach (lines[i]) begin
+      lines[i] = slice_line(base, slice, i);
+      send_full(i % 4, lines[i]);
+    end
+    drain("clean queue warm-up");
+    for (int round = 0; round < 3; round++) begin
+      guard = 0;
+      while (llc_returns.size() > 0 && guard < 100) begin
+        cycles(1);
+        guard++;
+      end
+      llc_starve = 1;
+      count = llc_given - llc_used;
+      for (int i = 0; i < count; i++)
+        send_full(i % 4, lines[i % 10]);
+      drain("LLC pool emptied");
+      foreach (lines[i])
+        send(i % 4, lines[i], random.line_data(), i % 3 == 1 ? random.byte_enables() : '1);
+      cycles(60 + round);
+      if (model.pending_count() != 10 || rc_credits != 0)
+        model.fail($sformatf("slice %0d: %0d of 10 writes committed with the LLC pool empty", slice,
+                             10 - model.pending_count()));
+      llc_starve = 0;
+      drain($sformatf("clean queue of slice %0d", slice));
+    end
+  endtask
+
+  // Ten misses with their grants held fill the claim table, and the last ones park for a claim slot
+  task automatic fill_claims(bit [39:0] base, int slice);
+    bit [39:0] line;
+    ha_hold_all = 1;
+    for (int i = 0; i < 10; i++) begin
+      line = slice_line(base, slice, 12 + i % 8);
+      send_full(i % 4, i < 8 ? line : set_neighbour(line, 1));
+    end
+    cycles(100);
+    ha_hold_all = 0;
+    drain($sformatf("claim table of slice %0d", slice));
+  endtask
+
+  // A same-line burst of class 1 on an owned line commits while the one claim that class 1 may open in
+  // the slice is held, first alone and then with another class-1 miss parked for the claim slot.
+  task automatic held_claim_progress(bit [39:0] base, int slice);
+    bit [39:0] held;
+    bit [39:0] owned;
+    int guard;
+    owned = slice_line(base, slice, 21);
+    own_line(owned, 6);
+    for (int phase = 0; phase < 2; phase++) begin
+      held = set_neighbour(slice_line(base, slice, 20), phase);
+      ha_hold_line[held] = 1;
+      send_full(4, held);
+      wait_claim(held, "held claim");
+      if (phase == 1) begin
+        send_full(5, slice_line(base, slice, 22));
+        cycles(20);
+      end
+      for (int i = 0; i < 16; i++)
+        send(6 + i % 2, owned, random.line_data(), i % 3 == 1 ? random.byte_enables() : '1);
+      guard = 0;
+      while ((rc_queue.size() > 0 || model.pending_count() > phase + 1) && guard < 1500) begin
+        cycles(1);
+        guard++;
+      end
+      if (rc_queue.size() > 0 || model.pending_count() > phase + 1)
+        model.fail($sformatf("slice %0d: writes to the owned line %h stalled while the claim of line %h in their class was held",
+                             slice, owned, held));
+      ha_hold_line.delete(held);
+      drain($sformatf("held claim in slice %0d", slice));
+    end
+  endtask
+
+  // Class-2 misses park for the claim slot with way 0 reserved and replay one at a time. While each
+  // replayed claim is held, a write to the line that way 0 held before must miss, or it would overwrite
+  // the claimed line's data.
+  task automatic reserved_ways(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] old_lines[9];
+    bit [39:0] fresh[9];
+    bit        waiting[9];
+    int        parked;
+    int        next;
+    int        current;
+    int        guard;
+    where = $sformatf("reserved ways of slice %0d", slice);
+    foreach (old_lines[i]) begin
+      old_lines[i] = slice_line(base, slice, 23 + i);
+      fresh[i] = set_neighbour(old_lines[i], 1);
+      send_full(8, old_lines[i]);
+    end
+    drain("reserved ways warm-up");
+    parked = pending_entries < 1 ? 1 : (pending_entries > 8 ? 8 : pending_entries);
+    foreach (fresh[i])
+      ha_hold_line[fresh[i]] = 1;
+    send_full(9, fresh[0]);
+    wait_claim(fresh[0], where);
+    send_full(12, old_lines[0]);
+    wait_committed(old_lines[0], where);
+    for (next = 1; next <= parked && next < 9; next++) begin
+      send_full(9 + next % 3, fresh[next]);
+      waiting[next] = 1;
+    end
+    cycles(20);
+
+    current = 0;
+    repeat (8) begin
+      ha_hold_line.delete(fresh[current]);
+      current = -1;
+      guard = 0;
+      while (current < 0 && guard < 400) begin
+        cycles(1);
+        guard++;
+        foreach (waiting[j])
+          if (waiting[j] && claim_open(fresh[j]))
+            current = j;
+      end
+      if (current < 0) begin
+        model.fail($sformatf("%s: no parked write claimed its line after a claim slot came free", where));
+        break;
+      end
+      waiting[current] = 0;
+      send_full(12 + current % 4, old_lines[current]);
+      wait_committed(old_lines[current], where);
+      if (next < 9) begin
+        send_full(9 + next % 3, fresh[next]);
+        waiting[next] = 1;
+        next++;
+      end
+    end
+    foreach (fresh[i])
+      ha_hold_line.delete(fresh[i]);
+    drain(where);
+  endtask
+
+  // A class-2 miss parks for way 0 while the line there waits for its grant, with older writes parked in
+  // the entries below it. After that line's push it replays into way 0, so the old line must then miss.
+  task automatic way_wait(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] held;
+    bit [39:0] old_line;
+    bit [39:0] line;
+    int        last;
+    where = $sformatf("way wait in slice %0d", slice);
+    last = pending_entries > 7 ? 6 : pending_entries - 1;
+    for (int entry = 0; entry <= last; entry++) begin
+      held = slice_line(base, slice, 2 + entry);
+      old_line = slice_line(base, slice, 24 + entry);
+      line = set_neighbour(old_line, 1);
+      ha_hold_line[held] = 1;
+      ha_hold_line[old_line] = 1;
+      ha_hold_line[line] = 1;
+      send_full(0, held);
+      wait_claim(held, where);
+      for (int i = 0; i < entry; i++)
+        send_full(1 + i % 3, held);
+      send_full(8, old_line);
+      wait_claim(old_line, where);
+      send_full(9, line);
+      cycles(20);
+      ha_hold_line.delete(old_line);
+      wait_claim(line, where);
+      send_full(12, old_line);
+      wait_committed(old_line, where);
+      ha_hold_line.delete(line);
+      ha_hold_line.delete(held);
+      drain(where);
+    end
+  endtask
+
+  // A partial hit right behind hits at the slice's full rate, so that its merge meets their data writes
+  task automatic partial_behind_full(bit [39:0] base, int slice);
+    bit [39:0] target;
+    target = slice_line(base, slice, 10);
+    own_line(target, 0);
+    for (int run = 0; run < 8; run++) begin
+      for (int i = 0; i < run; i++)
+        send_full(i % 4, slice_line(base, slice, i));
+      send(run % 4, target, random.line_data(), random.byte_enables());
+      send_full((run + 1) % 4, slice_line(base, slice, 9));
+      drain($sformatf("partial hit behind %0d full hits in slice %0d", run, slice));
+    end
+  endtask
+
+  // Partial hits of other classes change the class of a whole line but leave it whole
+  task automatic whole_across_classes(bit [39:0] base, int slice);
+    bit [39:0] line;
+    line = slice_line(base, slice, 11);
+    send_full(0, line);
+    send(12, line, random.line_data(), random.byte_enables());
+    send(1, line, random.line_data(), random.byte_enables());
+    send(13, line, random.line_data(), random.byte_enables());
+    send(2, line, random.line_data(), random.byte_enables());
+    drain($sformatf("whole line across classes in slice %0d", slice));
+  endtask
+
+  task automatic test_slices();
+    bit [39:0] base;
+    int first;
+    int slice;
+    base = random_line() & ~40'h7ff;
+
+    // streams 4 to 7 in class 1 with one claim, 8 to 11 in class 2 on way 0 with one claim, 12 to 15 in class 3
+    ring_write(REG_CLASS_MAP_LO, 16'h5500);
+    ring_write(REG_CLASS_MAP_HI, 16'hffaa);
+    ring_write(REG_WAY_MASK + 2, 16'h0001);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0001);
+    ring_write(REG_CLAIM_LIMIT + 2, 16'h0001);
+    ring_settle();
+    model.strict_whole = 1;
+    slice_claim_limit = 8;
+    llc_delay_max = 6;
+
+    measure_pending(base ^ 40'h100000);
+    first = random.range(0, 7);
+    for (int round = 0; round < 8; round++) begin
+      slice = (first + round) % 8;
+      fill_clean(base, slice);
+      fill_claims(base, slice);
+      held_claim_progress(base, slice);
+      reserved_ways(base, slice);
+      partial_behind_full(base, slice);
+      whole_across_classes(base, slice);
+      way_wait(base ^ 40'h200000, slice);
+    end
   endtask
 
   task automatic ring_write_arrived(bit [7:0] address, bit [15:0] data);
@@ -1774,6 +2156,7 @@ module iwc_tb;
       "errors": test_errors();
       "reset": test_reset();
       "crossing": test_crossing();
+      "slices": test_slices();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     drain("end of test");

@@ -13,7 +13,7 @@ SIM_FLAGS   ?=
 
 # RUNS
 
-TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed
+TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices
 
 TB_RUN_workload := +test=workload
 TB_RUN_slice    := +test=slice
@@ -26,6 +26,7 @@ TB_RUN_errors   := +test=errors +seed=6
 TB_RUN_reset    := +test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7
 TB_RUN_crossing := +test=crossing +seed=8
 TB_RUN_mixed    := +test=random +seed=9
+TB_RUN_slices   := +test=slices +seed=10
 
 .PHONY: bench bench-sim bench-build
 
