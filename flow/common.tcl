@@ -35,7 +35,11 @@ proc flow::open {level stage {previous ""}} {
         read_db $flow::out/$previous.odb
     }
 
+    # Port budgets count from the tree's mean arrival once it stands.
+    set tree_built [expr {$previous in {clock route final}}]
+    if {$tree_built} { set ::clock_tree_built 1 }
     read_sdc $::env(SDC_FILE)
+    if {$tree_built} { set_propagated_clock [all_clocks] }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
     uplevel #0 [list source [file join $dir $level setup.tcl]]
@@ -230,4 +234,28 @@ proc flow::after_tree {hold_margin} {
 # The delay cells that hold repair needs are among those barred for pin access.
 proc flow::free_delay_cells {} {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
+
+# ROUTING
+proc flow::route {layers hold_margin} {
+    variable out
+    global_route -guide_file $out/route.guide -congestion_report_file $out/reports/route.congestion.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    lassign [split $layers -] bottom top
+    detailed_route -output_drc $out/reports/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+}
+
+# FINAL
+proc flow::finish {} {
+    variable out
+    filler_placement {DECAP* FILLER*}
+    global_connect
+    check_placement
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/final.spef
 }

@@ -41,7 +41,7 @@ iwc_MACRO_LEFS := $(SLICE_VIEWS)/iwc_slice.lef
 iwc_MACRO_SLOW_LIBS := $(SLICE_VIEWS)/iwc_slice_slow.lib
 iwc_MACRO_FAST_LIBS := $(SLICE_VIEWS)/iwc_slice_fast.lib
 
-STAGES := floorplan pdn place cts route final
+STAGES := floorplan pdn place clock route final
 LEVELS := iwc_slice iwc
 
 # CONTENT SIGNATURES
@@ -62,7 +62,8 @@ FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/outline.tcl $(PNR_HOOK)
 level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" \
-    SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v
+    SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v \
+    ECO_ROUND=$(ECO_ROUND)
 
 define level_rules
 # SYNTHESIS OF $(1)
@@ -90,10 +91,12 @@ $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v flow/$(1)/setup.tcl flow/$(1)
 	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE))
 endef
 
-# Each later stage starts from the database of the stage before it.
+# Each later stage starts from the database of the stage before it. An ECO round runs on the
+# final database with the edits that ECO_ROUND names.
+ECO_ROUND ?=
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
-    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) FORCE
+    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(ECO_ROUND)) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE))
 endef
 
@@ -111,13 +114,14 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call run_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) eco,$(eval $(call run_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),pdn,floorplan))\
     $(eval $(call stage_rules,$(level),place,pdn))\
-    $(eval $(call stage_rules,$(level),cts,place))\
-    $(eval $(call stage_rules,$(level),route,cts))\
-    $(eval $(call stage_rules,$(level),final,route)))
+    $(eval $(call stage_rules,$(level),clock,place))\
+    $(eval $(call stage_rules,$(level),route,clock))\
+    $(eval $(call stage_rules,$(level),final,route))\
+    $(eval $(call stage_rules,$(level),eco,final)))
 
 # SLICE VIEWS
 # Abstract and one timing view a corner, each corner in a session of its own, from the

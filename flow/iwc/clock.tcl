@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
-flow::open iwc cts place
+flow::open iwc clock place
 
 # TREE
 # The slices are sinks with the clock latency of their timing views, against which the tree

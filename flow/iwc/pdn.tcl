@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M8 and M9 carry the power across the die and M7 brings it down to the slices. The hub and
 # the port strip have rails on M1 and M2 and light M5 straps, which reach M8 by stacked vias
-# and leave M4 and M6 to the buses along the hub.
+# and leave M6 to the buses along the hub. The rail vias under an M5 strap close some M4
+# tracks, so the VDD and VSS straps stand half a pitch apart and no gcell column of the hub
+# loses the tracks of both (trial route).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
-flow::open iwc_slice cts place
+flow::open iwc_slice clock place
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] .. common.tcl]
+flow::open iwc final route
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the
+# extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+flow::finish
+
+flow::report
+flow::save

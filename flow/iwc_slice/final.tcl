@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] .. common.tcl]
+flow::open iwc_slice final route
+
+flow::finish
+
+flow::report
+flow::save
