@@ -20,7 +20,7 @@ clean:
 # CONTINUOUS INTEGRATION
 # Each step is run and counted; the last line gives the totals.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock function place early_slice early_top floorplan slvt cases flow_gate
+CI_STEPS := lock function place early_slice early_top floorplan slvt cases flow_gate scan xcheck dft_cases
 
 ci_lock        = signoff lock
 ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
@@ -31,6 +31,9 @@ ci_floorplan   = $(MAKE) --no-print-directory check-floorplan
 ci_slvt        = $(MAKE) --no-print-directory check-slvt
 ci_cases       = $(MAKE) --no-print-directory check-cases
 ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice iwc
+ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc
+ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist
+ci_dft_cases   = $(MAKE) --no-print-directory dft-cases
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -40,7 +43,8 @@ ci:
 	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; place) command='$(ci_place)' ;; \
 	        early_slice) command='$(ci_early_slice)' ;; early_top) command='$(ci_early_top)' ;; \
 	        floorplan) command='$(ci_floorplan)' ;; slvt) command='$(ci_slvt)' ;; cases) command='$(ci_cases)' ;; \
-	        flow_gate) command='$(ci_flow_gate)' ;; \
+	        flow_gate) command='$(ci_flow_gate)' ;; scan) command='$(ci_scan)' ;; \
+	        xcheck) command='$(ci_xcheck)' ;; dft_cases) command='$(ci_dft_cases)' ;; \
 	    esac; \
 	    echo "=== $$step: $$command"; \
 	    if $$command > $(CI_DIR)/$$step.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$step"; \

@@ -31,7 +31,7 @@ def main():
     for level in args.levels:
         metrics = pathlib.Path(args.build, level, "reports", f"{args.stage}.metrics")
         if not metrics.exists():
-            print(f"FAIL  flow/{level}:{args.stage}: no metrics file {metrics}")
+            print(f"FAIL  flow/{level}: no metrics file {metrics}")
             failed += 1
             continue
         figures = {}
@@ -41,13 +41,13 @@ def main():
                 figures[parts[0]] = parts[1]
         for name in ("setup_wns_slow_ns", "setup_wns_fast_ns"):
             if name not in figures:
-                print(f"FAIL  flow/{level}:{name}: missing from {metrics}")
+                print(f"FAIL  flow/{level}: {name} missing from {metrics}")
                 failed += 1
                 continue
             value = float(figures[name])
-            key = f"flow/{level}:{args.stage}:{name}"
+            key = f"flow_{level}_{args.stage}_{name}"
             if value < 0 and not listed(key, keys):
-                print(f"FAIL  {key}: {value:.3f} ns and not in {args.pending}")
+                print(f"FAIL  flow/{level}: {key} {value:.3f} ns, not in {args.pending}")
                 failed += 1
             elif value < 0:
                 print(f"OPEN  {key}: {value:.3f} ns (listed)")

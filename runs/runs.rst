@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner, hold at the fast corner, both in ns. Cells are placed standard cells without taps, fill or SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - first synthesis, PENDING_ENTRIES 6
+     - iwc_slice
+     - 318b6a5
+     - placement
+     - 0.000
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 19,392 die
+     - 25,756
+     - Sizing parameter at first placement
+   * - PENDING_ENTRIES 8
+     - iwc_slice
+     - 318b6a5 + parameter
+     - placement
+     - 0.000
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 20,765 die
+     - 29,546
+     - Sizing parameter at first placement
+   * - trial floorplan and global route
+     - iwc
+     - 318b6a5
+     - global route
+     - 0.000
+     - 0.000
+     - not run
+     - 6,136 horizontal in the hub
+     - not run
+     - 222,546 die
+     - 29,858
+     - Hub height trial
+   * - third top placement
+     - iwc
+     - cf89f63
+     - placement
+     - -0.104
+     - -9.906
+     - not run
+     - not run
+     - not run
+     - 235,408 die
+     - 58,868
+     - Top placement
