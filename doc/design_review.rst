@@ -26,37 +26,37 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The tag holds settled state only, written at allocation and at the grant. The claim table and the clean queue hold what is in flight and override the tag. A hit writes no tag.
      - ``test=slice`` (``slice_rate_pct`` = 50.0, lines warmed into one way), slice bench ``test=hits``
-     - ``test=slice`` passes at 50.0, slice bench ``test=hits`` fails at 38.9%
+     - both pass, ``slice_rate_pct`` 50.0 and 50.1
    * - R3
      - The credit was returned at commit but visibility was defined at departure of the write-update. Returning it at departure puts ``iw_credit`` past the 9-cycle limit.
      - serious
      - Visibility is at commit. The write-update leaves a fixed 7 cycles after ``iw_credit`` on a path that nothing else can enter.
      - bench assertion in every run (``wu_valid`` exactly 7 cycles after a credit) and the scoreboard's stream order, link model
-     - assertion holds in every run, ``test=recall`` fails on a write-update that matches no uncommitted write
+     - assertion holds in every run, all runs pass
    * - R4
      - Ownership could not be taken back. A core writes bytes 8-15 of an owned line, a device then writes bytes 0-7, and the whole-line push overwrites the core's bytes with stale data.
      - serious
      - A recall and acknowledge pair joins the claim link. The slice lets a committed push leave, invalidates the line and acknowledges. A line not held is acknowledged at once.
      - link model with a recalling home agent, ``test=recall``, slice bench ``test=recall``
-     - ``test=recall`` fails (a recall never acknowledged, then a stall), slice bench passes
+     - ``test=recall`` and slice bench pass; link model written, its result not yet recorded here
    * - R5
      - With a one-way class and claim limit 1, an older write parks for a way or a claim slot while younger writes of its stream take the freed way or fill the class with pushes that cannot commit before it. The link stops.
      - serious
      - A miss reserves its victim at its first decision. A later write to a set with an older parked write parks behind it. Claim slots free at the grant.
      - pipeline model (two pending entries, one-way class, claim limit 1), ``test=oneway``, slice bench ``test=narrow``
-     - both runs pass, pipeline model not written yet
+     - both runs pass; pipeline model written, its result not yet recorded here
    * - R6
      - After a mesh reset alone the credits came back after the tag clear but before the mesh copy of the ring registers was reloaded, so the first writes used default masks, limits and classes.
      - serious
      - The mesh side requests a whole register image after ``rst_n``, and the initial credits wait for it and for the tag clear. The first-credit time is bounded.
      - ``test=reset`` (mesh reset with non-default settings, first-credit bound), ``test=crossing``
-     - ``test=reset`` fails (markers left uncommitted after a mesh reset), ``test=crossing`` passes
+     - both pass (the marker fault of the first run was fixed in commit 318b6a5)
    * - R7
      - A mesh reset with a claim open reuses the claim ID, and the late grant for the old claim makes a new line owned without its own grant.
      - serious
      - The home agent delivers every grant for earlier claims before it returns its initial claim credits. The LLC returns its credits only with empty buffers. A grant with no open claim is dropped and counted.
      - ``test=reset`` (home agent delays a grant across a mesh reset)
-     - ``test=reset`` fails
+     - passes
    * - R8
      - A way mask or claim limit of zero for one class parks that class for good. Its stream keeps its credits and every class stops.
      - serious
@@ -68,7 +68,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The broadcast and the push mux are chains along the hub, so each bit crosses a cut once in each direction (about 1,700 nets). The hub is planned at 70 um.
      - top trial floorplan and global route with slice abstracts, overflow and congestion map in the run records
-     - not run yet
+     - the trial route at a 70 um hub overflowed (6,136 horizontal overflows in the hub); the hub is widened to 75.6 um and not yet routed again
    * - M1
      - One input register per slice with registered back-pressure gives a 4-cycle refill loop, and in-order dispatch stalls on two writes in a row to one slice (88.9% on random traffic).
      - minor
@@ -92,7 +92,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - The merge write lands before the push read of its line (see S2).
      - ``test=random`` (partial and same-line writes), slice bench ``test=sameline``, pipeline model
-     - both runs pass, pipeline model not written yet
+     - both runs pass; pipeline model written, its result not yet recorded here
    * - M5
      - The claim table had no class, so claim counts for each class could leak after a map change.
      - minor
@@ -110,7 +110,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - The first counting edge and the first forwarding edge are specified.
      - ``test=reset`` (recall at the first counting edge, write on the first credit), ``test=crossing``
-     - ``test=reset`` fails, ``test=crossing`` passes
+     - both pass
    * - M8
      - A regenerated parity in a read-modify-write erases an earlier error, and the unreceived bytes of a partial miss hold random data that fails the next check.
      - minor
@@ -128,7 +128,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - Every gate enable includes the synchronized reset.
      - ``test=reset``, gate-level runs of sign-off from random start states, four-state reset simulation
-     - ``test=reset`` fails, four-state simulation not written yet
+     - ``test=reset`` passes; the project's four-state unknown-output check passes on the RTL and the slice netlist
    * - M11
      - The push read has priority at the data SRAMs. At an even delay it always lands on another write's data write, and one slice runs at 40%.
      - minor
@@ -140,34 +140,34 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - Cells are counted at first synthesis and first placement, and PENDING_ENTRIES is set on the placed total.
      - cell counts in the run table
-     - not run yet
+     - counted: 295,236 placed cells at PENDING_ENTRIES = 8 (run records, Sizing parameter at first placement)
    * - M13
      - The top's 4% ECO budget (about 1,200 cells) is smaller than the hub's bus bits, so a shortfall across the hub at 1.20 GHz could not be repaired.
      - minor
      - Hub paths close at 1.15 GHz with at least 35 ps of slack.
      - placed and routed top timing at the slow corner
-     - not run yet
+     - fails at placement: the top's setup WNS is -0.104 ns (run records, Top placement); routing not run
    * - S1
      - Caches A and B own X and Y. A's stream writes Y then X, and B's writes X then Y. Each Y or X miss waits for a claim, the hit behind it is ready but cannot commit, and the home agent recalls X from A and Y from B. If a recall waits for the pending push, both stacks hang.
      - serious
      - A recall of a line whose write is ready but not committed withdraws the ready report. The line keeps that write's bytes, loses ownership and is acknowledged, and the write claims again and pushes only its own enables.
      - ``test=recall`` (withdraw while an older claim of the stream is held, and withdraw racing the commit), slice bench ``test=withdraw``, link model
-     - ``test=recall`` fails, slice bench passes, link model has one cache only
+     - ``test=recall``, ``test=slices`` and slice bench ``test=withdraw`` pass; the two-cache case runs only in the link model, whose result is not yet recorded here
    * - S2
      - One slice takes full-line hits every pair, so push reads fill every read cycle. A partial hit can then read its old data in no read cycle before its own push, which reads the unmerged line and pushes stale bytes with ``wu_be`` all ones.
      - serious
      - A partial hit reads its old data in its own S2 slot, in which it writes no data, merges in S3 and writes in S4. No operation starts in S3, so the next S2 follows the merge write. Its own push read comes at S1 + 6 or later.
      - slice bench ``test=hits`` (partial hits back to back), pipeline model
-     - slice bench fails on its full-line rate, no run puts a partial hit behind full-rate hits yet, no pipeline model yet
+     - ``test=slices`` (a partial hit behind full-rate hits in every slice) and slice bench ``test=hits`` pass
    * - S3
      - Classes A and B may use ways 0 and 1 of a set. W0 (stream a) has a pending push on L, W1 (stream b) parks on it, and W2 (stream b) misses in the set and takes way 1. L is recalled, W1 replays and misses, and its only way is held by W2, which cannot commit before W1.
      - serious
      - A write never passes an older parked write of its set, whatever that write's cause, until the older one's replay has been decided.
      - ``test=oneway`` (the case at 24 offsets, then random traffic in one set), slice bench ``test=narrow``, pipeline model
-     - both runs pass, pipeline model not written yet
+     - both runs pass; pipeline model written, its result not yet recorded here
    * - S4
      - Every sender starts with no credit after reset, but the block has no recall credit output. A home agent built to that rule never sends a recall, and one that expects four acknowledges sees acknowledges for recalls it never sent.
      - serious
      - The home agent starts with its 4 recall credits after every reset, as an exception to the general rule, and the block acknowledges only recalls.
      - bench home agent starts with 4 recall credits and fails on an acknowledge with no recall open, ``test=reset`` (recall at the first counting edge), link model
-     - assertion holds in every run, ``test=reset`` fails for other causes
+     - assertion holds in every run, all runs pass
