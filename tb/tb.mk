@@ -50,9 +50,9 @@ $(TB_DIR)/runs/%.log: $(TB_BINARY)
 bench: $(foreach run,$(TB_RUNS),$(TB_DIR)/runs/$(run).log)
 	@$(call tb_report,$(TB_DIR)/runs)
 
-# A run passes when its last line is BENCH PASS. Lines that begin with "- " are the simulator's own trailer.
+# A run passes when its last line is BENCH PASS. Lines that begin with "- " and warnings are the simulator's own trailer.
 tb_report = status=0; for run in $(TB_RUNS); do \
-	  result=$$(grep -v '^- ' $(1)/$$run.log | tail -1); \
+	  result=$$(grep -v -e '^- ' -e ': warning: ' $(1)/$$run.log | tail -1); \
 	  printf '%-10s %s\n' $$run "$$result"; \
 	  grep -h '^FIGURE' $(1)/$$run.log | sed 's/^/           /'; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
