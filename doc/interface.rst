@@ -271,7 +271,7 @@ The home agent takes a line back with a recall. The block answers every recall w
 * A recall of an owned line with nothing pending invalidates the line and is acknowledged.
 * Writes parked on a recalled line miss on replay and claim again.
 
-The home agent must keep a grant and a recall of one line in the order it sends them. A grant that arrives for a line that was recalled while its claim was open makes the line owned again.
+The home agent must keep a grant and a recall of one line in the order it sends them. It serves a claim of a line only when no recall of that line is outstanding, because a withdraw sends the acknowledge and the new claim together and the mesh does not order them. A grant that arrives for a line that was recalled while its claim was open makes the line owned again.
 
 Ordering cases
 --------------

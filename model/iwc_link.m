@@ -1,6 +1,3 @@
--- Message-level model of the IWC links: root complex, commit queue and slice
--- of each cache, home agent and LLC.
-
 const
   CACHES: 1;
   STREAMS: 2;                     -- per cache

@@ -1,6 +1,3 @@
--- Cycle model of one IWC slice pipeline (S0 to S3) with its tag state,
--- claim table, clean queue and pending-write entries, in one set.
-
 const
   WAYS: 2;
   LINES: 3;                       -- all in one set
@@ -15,7 +12,7 @@ const
   LIMIT_A: 1;
   LIMIT_B: 1;
 
-  PARTIAL: true;                  -- partial writes arrive
+  PARTIAL: false;                 -- partial writes arrive
   RECALLS: true;                  -- the home agent recalls lines
 
   -- rules under check; false or 0 reproduces a counterexample
@@ -24,7 +21,6 @@ const
   SET_RULE: 2;                    -- park behind: 0 nothing, 1 way waiters, 2 any parked write
   FREE_SLOT_AT_GRANT: true;       -- false frees a claim slot at the push
   MERGE_IN_OWN_SLOT: true;        -- false reads a partial hit's old data in S3
-  RECALL_WITHDRAWS: true;         -- false waits for the push of a ready write
 
 type
   Way: 0..WAYS-1;
@@ -548,7 +544,7 @@ begin
     invalidate(w);
     recall.state := R_NONE;
     undefine recall.line;
-  elsif cleans[w].state = C_COMMITTED | !RECALL_WITHDRAWS then
+  elsif cleans[w].state = C_COMMITTED then
     recall.state := R_WAIT_PUSH;
     recall.way := w;
   else

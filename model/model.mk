@@ -15,7 +15,6 @@ LINK_MODEL := model/iwc_link.m
 PIPE_MODEL := model/iwc_pipe.m
 
 LINK_TWO := CACHES=2 STREAMS=1 POSTED_POOL=2 MARKERS=false HIGH_BYTE=false
-PIPE_FULL := PARTIAL=false
 PIPE_MERGE := PARTIAL=true RECALLS=false POOL=3 LINES=2
 PIPE_R8 := PARTIAL=false RECALLS=false MASK_B=0 LIMIT_B=0
 LIVENESS_FAILS := liveness property "the oldest write commits" violated
@@ -39,7 +38,7 @@ link_two_recall_waits_expect := deadlock
 
 # PIPELINE RUNS
 pipe_model := $(PIPE_MODEL)
-pipe_set := $(PIPE_FULL)
+pipe_set :=
 pipe_expect := pass
 
 pipe_merge_model := $(PIPE_MODEL)
@@ -67,15 +66,15 @@ pipe_r8_raw_set := $(PIPE_R8) DECODE_ZERO=false
 pipe_r8_raw_expect := $(LIVENESS_FAILS)
 
 pipe_no_set_rule_model := $(PIPE_MODEL)
-pipe_no_set_rule_set := $(PIPE_FULL) RECALLS=false SET_RULE=0
+pipe_no_set_rule_set := RECALLS=false SET_RULE=0
 pipe_no_set_rule_expect := $(LIVENESS_FAILS)
 
 pipe_way_waiters_model := $(PIPE_MODEL)
-pipe_way_waiters_set := $(PIPE_FULL) RECALLS=false SET_RULE=1
+pipe_way_waiters_set := RECALLS=false SET_RULE=1
 pipe_way_waiters_expect := $(LIVENESS_FAILS)
 
 pipe_way_waiters_recall_model := $(PIPE_MODEL)
-pipe_way_waiters_recall_set := $(PIPE_FULL) SET_RULE=1
+pipe_way_waiters_recall_set := SET_RULE=1
 pipe_way_waiters_recall_expect := $(LIVENESS_FAILS)
 
 pipe_merge_in_s3_model := $(PIPE_MODEL)
