@@ -66,3 +66,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 58,868
      - Top placement
+   * - CI run, hub 75.6 um
+     - iwc
+     - 169ff78
+     - placement
+     - -0.213
+     - -9.293
+     - not run
+     - not run
+     - not run
+     - 240,174 die
+     - 59,238
+     - Top placement

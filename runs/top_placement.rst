@@ -47,4 +47,6 @@ Third run. The broadcast still leads::
 
 The east copy sits near the FIFO rather than between its slices, and the repair strings BUFx3 cells of about 100 ps each along the wire. The next steps are to place the dispatch copies by region between their slices, to give the broadcast and the push nets the upper layers, and to check the slice view's 229 ps input setup against the slice's 40% budget. The write-update outputs (-0.091 ns at ``wu_data[283]``), the commit queue's ready bits (-0.078 ns) and the inbound byte-enable port registers (-0.096 ns) are the other groups of misses.
 
+The CI run of commit 169ff78, with the hub widened to 75.6 um by the flow, placed the top at 59,238 cells, 74.2% utilization and a setup WNS of -0.213 ns. Its worst paths moved to the ingress FIFO feeding both dispatch copies (-0.213 ns at ``u_ingress.wr_data[244]``), the write-update outputs (-0.130 ns) and the inbound data port registers (-0.124 ns), so the taller hub lengthened the vertical runs from the port strip to the hub.
+
 The top's SLVT share is 23.5% and the slice's 7.1%, both under 35%. With eight slices of 29,546 cells and the top's 58,868, the block places at 295,236 cells. Hold, clock tree and routing were not run. The trial global route of the hub at 70 um overflowed (6,136 horizontal overflows in the hub), so the hub height is not settled.
