@@ -10,6 +10,7 @@ cell_libs = $(foreach vt,$(THRESHOLDS),\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeram_32x46
@@ -37,6 +38,7 @@ SLICE_VIEWS := $(BUILD)/iwc_slice/views
 iwc_slice_MACRO_LEFS := $(SRAM_LEFS)
 iwc_slice_MACRO_SLOW_LIBS := $(SRAM_LIBS)
 iwc_slice_MACRO_FAST_LIBS := $(SRAM_LIBS)
+iwc_slice_MACRO_TYPICAL_LIBS := $(SRAM_LIBS)
 iwc_MACRO_LEFS := $(SLICE_VIEWS)/iwc_slice.lef
 iwc_MACRO_SLOW_LIBS := $(SLICE_VIEWS)/iwc_slice_slow.lib
 iwc_MACRO_FAST_LIBS := $(SLICE_VIEWS)/iwc_slice_fast.lib
@@ -60,8 +62,8 @@ FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/outline.tcl $(PNR_HOOK)
 
 # Environment of every synthesis and layout run of one level.
 level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
-    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-    MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" \
+    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+    MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" MACRO_TYPICAL_LIBS="$($(1)_MACRO_TYPICAL_LIBS)" \
     SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v \
     ECO_ROUND=$(ECO_ROUND)
 
@@ -127,18 +129,18 @@ $(foreach level,$(LEVELS),\
 # Abstract and one timing view a corner, each corner in a session of its own, from the
 # constraints without driving cells.
 $(SLICE_VIEWS)/views.sig: $(BUILD)/iwc_slice/$(SLICE_VIEW_STAGE).odb flow/iwc_slice/views.tcl $(FLOW_LIBRARY) $(iwc_slice_SDC) FORCE
-	$(call signature,$(filter-out FORCE,$^),$(SLICE_VIEW_STAGE))
+	$(call signature,$(filter-out FORCE,$^),$(SLICE_VIEW_STAGE) slow fast typical)
 
 $(SLICE_VIEWS)/iwc_slice.lef: $(SLICE_VIEWS)/views.sig
 	@mkdir -p $(SLICE_VIEWS) $(BUILD)/iwc_slice/logs
 	@echo "views iwc_slice $(SLICE_VIEW_STAGE)"
-	@for corner in slow fast; do \
+	@for corner in slow fast typical; do \
 	    $(call level_env,iwc_slice) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) \
 	        $(PNR) flow/iwc_slice/views.tcl > $(BUILD)/iwc_slice/logs/views_$$corner.log 2>&1 \
 	        || { tail -30 $(BUILD)/iwc_slice/logs/views_$$corner.log; exit 1; }; \
 	done
 
-$(SLICE_VIEWS)/iwc_slice_slow.lib $(SLICE_VIEWS)/iwc_slice_fast.lib: $(SLICE_VIEWS)/iwc_slice.lef
+$(SLICE_VIEWS)/iwc_slice_slow.lib $(SLICE_VIEWS)/iwc_slice_fast.lib $(SLICE_VIEWS)/iwc_slice_typical.lib: $(SLICE_VIEWS)/iwc_slice.lef
 
 iwc_slice-views: $(SLICE_VIEWS)/iwc_slice.lef
 .PHONY: iwc_slice-views

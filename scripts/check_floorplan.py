@@ -39,6 +39,7 @@ FILL_CELL = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+SCAN_GATE_CELL = re.compile(r"AND2x\d+_ASAP7")
 GATE_CELL = re.compile(r"^ICG")
 
 # Sides of a macro's own pin edge after each orientation that keeps it upright.
@@ -483,11 +484,28 @@ class Netlist:
         found = [net]
         seen.add(net)
         for inst, pin in self.loads(net):
-            if PASS_CELL.match(self.master(inst)):
+            if PASS_CELL.match(self.master(inst)) or self.scan_gate(inst, pin):
                 after = self.output_net(inst)
                 if after and after not in seen:
                     found += self.through_buffers(after, seen)
         return found
+
+    def scan_gate(self, inst, pin):
+        """An AND2 whose other input is scan_en passes the chain in shift."""
+        if not SCAN_GATE_CELL.match(self.master(inst)) or pin not in ("A", "B"):
+            return False
+        other = self.net_of.get((inst, "B" if pin == "A" else "A"))
+        root = other
+        for _ in range(64):
+            driver = self.driver(root) if root else None
+            if driver is None:
+                return False
+            if driver[0] == "PIN":
+                return driver[1] == "scan_en"
+            if not PASS_CELL.match(self.master(driver[0])):
+                return False
+            root = self.net_of.get((driver[0], "A"))
+        return False
 
     def clock_root(self, net, depth=0):
         driver = self.driver(net)
