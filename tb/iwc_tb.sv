@@ -494,6 +494,8 @@ module iwc_tb;
         model.fail($sformatf("claim ID %h reused while its claim is open", cl_req_id));
       if (!model.has_write(cl_req_line))
         model.fail($sformatf("claim request for line %h, which no uncommitted write needs", cl_req_line));
+      if (claim_open(cl_req_line))
+        model.fail($sformatf("claim request for line %h while its earlier claim is open", cl_req_line));
       ha_claim_cycle[cl_req_line] = cycle;
       claim.line = cl_req_line;
       claim.due = cycle + random.range(ha_grant_min, ha_grant_max);
@@ -1296,6 +1298,29 @@ module iwc_tb;
         model.fail($sformatf("line %h was not claimed again after its recall", x));
     end
 
+    // a withdraw under every recall ID in every slice, with recalls of absent lines taking the lower IDs
+    for (int slice = 0; slice < 8; slice++)
+      for (int id = 0; id < RECALL_POOL; id++) begin
+        x = slice_line(base + 40'h8000, slice, 8 + id);
+        y = slice_line(base + 40'h8000, (slice + 1) % 8, 16 + id);
+        own_line(x, 3);
+        ha_hold_line[y] = 1;
+        send_full(3, y);
+        send(3, x, random.line_data(), id % 2 ? '1 : random.byte_enables());
+        cycles(30);
+        for (int i = 0; i < id; i++)
+          ha_recall_queue.push_back(slice_line(base + 40'h9000, i, 0));
+        ha_recall_queue.push_back(x);
+        hold_start = cycle;
+        while ((ha_recalls.size() > 0 || ha_recall_queue.size() > 0) && cycle - hold_start < 300)
+          cycles(1);
+        if (ha_recalls.size() > 0 || ha_recall_queue.size() > 0)
+          model.fail($sformatf("recall %0d of line %h in slice %0d waits for the older claim of line %h in its stream",
+                               id, x, slice, y));
+        ha_hold_line.delete(y);
+        drain("withdraw under each recall ID");
+      end
+
     // withdraw racing the commit: recall of a lone hit at each offset
     x = base + 40'd200;
     for (int offset = 0; offset < 14; offset++) begin
@@ -1858,17 +1883,27 @@ module iwc_tb;
     end
   endtask
 
-  // Ten misses with their grants held fill the claim table, and the last ones park for a claim slot
+  // Ten misses with their grants held fill the claim table, and the last two park for a claim slot. Each
+  // pass places a class-1 and a class-2 claim at other table entries among claims of classes 0 and 3.
   task automatic fill_claims(bit [39:0] base, int slice);
     bit [39:0] line;
-    ha_hold_all = 1;
-    for (int i = 0; i < 10; i++) begin
-      line = slice_line(base, slice, 12 + i % 8);
-      send_full(i % 4, i < 8 ? line : set_neighbour(line, 1));
+    int        stream;
+    for (int pass = 0; pass < 4; pass++) begin
+      ha_hold_all = 1;
+      for (int i = 0; i < 10; i++) begin
+        line = set_neighbour(slice_line(base, slice, 12 + i % 8), i / 8 + 2 * pass);
+        if (i == 2 * pass)
+          stream = 4;
+        else if (i == 2 * pass + 1)
+          stream = 8;
+        else
+          stream = (i + pass) % 2 ? 12 + i % 4 : i % 4;
+        send_full(stream, line);
+      end
+      cycles(100);
+      ha_hold_all = 0;
+      drain($sformatf("claim table of slice %0d", slice));
     end
-    cycles(100);
-    ha_hold_all = 0;
-    drain($sformatf("claim table of slice %0d", slice));
   endtask
 
   // A same-line burst of class 1 on an owned line commits while the one claim that class 1 may open in
@@ -2000,6 +2035,86 @@ module iwc_tb;
     end
   endtask
 
+  // A withdrawn class-1 write waits for the claim slot that a held class-1 claim takes. That claim and a
+  // class-0 claim are then granted a few cycles apart, so that the reclaim meets a grant at the issue.
+  task automatic reclaim_meets_grant(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] line;
+    bit [39:0] first;
+    bit [39:0] other;
+    longint    start;
+    where = $sformatf("reclaim and grant in slice %0d", slice);
+    ha_grant_min = 8;
+    ha_grant_max = 8;
+    for (int delay = 0; delay < 4; delay++) begin
+      line = slice_line(base, slice, 4 * delay);
+      first = slice_line(base, slice, 4 * delay + 1);
+      other = slice_line(base, slice, 4 * delay + 2);
+      own_line(line, 5);
+      ha_hold_line[first] = 1;
+      ha_hold_line[other] = 1;
+      send_full(4, first);
+      wait_claim(first, where);
+      send_full(0, other);
+      wait_claim(other, where);
+      send_full(4, line);
+      cycles(30);
+      start = cycle;
+      ha_recall_queue.push_back(line);
+      while ((ha_recalls.size() > 0 || ha_recall_queue.size() > 0) && cycle - start < 300)
+        cycles(1);
+      if (ha_recalls.size() > 0 || ha_recall_queue.size() > 0)
+        model.fail($sformatf("%s: recall of line %h waits for the older claim of line %h in its stream", where, line,
+                             first));
+      ha_hold_line.delete(first);
+      cycles(delay);
+      ha_hold_line.delete(other);
+      drain(where);
+      if (!ha_claim_cycle.exists(line) || ha_claim_cycle[line] < start)
+        model.fail($sformatf("%s: line %h was not claimed again after its recall", where, line));
+    end
+    ha_grant_min = 0;
+    ha_grant_max = 0;
+  endtask
+
+  // Eight hits wait behind a held claim of their stream in clean entries 1 to 8, and a lone hit in entry 9
+  // commits at once. Its line is recalled at a range of offsets, some of which find the push still to leave.
+  task automatic recall_after_commit(bit [39:0] base, bit [39:0] owned_base, int slice);
+    string     where;
+    bit [39:0] held;
+    bit [39:0] targets[12];
+    int        guard;
+    where = $sformatf("recall after a commit in slice %0d", slice);
+    foreach (targets[k]) begin
+      targets[k] = slice_line(base, slice, 16 + k);
+      send_full(2, targets[k]);
+    end
+    drain(where);
+    held = slice_line(base, slice, 28);
+    ha_hold_line[held] = 1;
+    send_full(0, held);
+    wait_claim(held, where);
+    for (int i = 0; i < 8; i++)
+      send_full(0, slice_line(owned_base, slice, i));
+    cycles(30);
+    foreach (targets[offset]) begin
+      send(1, targets[offset], random.line_data(), offset % 3 ? '1 : random.byte_enables());
+      cycles(offset);
+      ha_recall_queue.push_back(targets[offset]);
+      guard = 0;
+      while ((ha_recalls.size() > 0 || ha_recall_queue.size() > 0 || rc_queue.size() > 0 ||
+              model.has_write(targets[offset])) && guard < 400) begin
+        cycles(1);
+        guard++;
+      end
+      if (guard >= 400)
+        model.fail($sformatf("%s: write or recall of line %h not done after %0d cycles", where, targets[offset], guard));
+      cycles(8);
+    end
+    ha_hold_line.delete(held);
+    drain(where);
+  endtask
+
   // A partial hit right behind hits at the slice's full rate, so that its merge meets their data writes
   task automatic partial_behind_full(bit [39:0] base, int slice);
     bit [39:0] target;
@@ -2054,6 +2169,8 @@ module iwc_tb;
       partial_behind_full(base, slice);
       whole_across_classes(base, slice);
       way_wait(base ^ 40'h200000, slice);
+      reclaim_meets_grant(base ^ 40'h300000, slice);
+      recall_after_commit(base ^ 40'h400000, base, slice);
     end
   endtask
 
