@@ -37,11 +37,11 @@ set_timing_derate -late -cell_delay 1.10 $srams
 
 # TEST MODE
 if {$mode eq "shift"} {
-    # Shift mode holds the scan enable high and leaves test_mode free.
+    # Shift mode holds the scan enable high.
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # Functional mode holds both test controls low.
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # Functional mode holds the scan enable low.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -467,10 +467,10 @@ The slice ``iwc_slice`` is hardened once and placed eight times. Its ports are r
      - in
      - 1
      - mesh clock; reset, synchronous, active low, from the top's synchronizer
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - scan controls
+     - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4

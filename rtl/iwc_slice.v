@@ -6,7 +6,6 @@ module iwc_slice #(
   input  wire          rst_n,
   input  wire          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire          test_mode,
   input  wire [3:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output wire [3:0]    scan_out,

@@ -65,7 +65,6 @@ module iwc_slice_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .wr_valid        (wr_valid),
