@@ -121,11 +121,35 @@ proc flow::report {} {
         foreach corner {slow fast} {
             dict set metrics setup_wns_${corner}_ns [expr {min(0, [worst_slack -max -corner $corner]) / 1000.0}]
             dict set metrics setup_tns_${corner}_ns [expr {[total_negative_slack -max -corner $corner] / 1000.0}]
+            if {$stage ni {floorplan pdn place}} {
+                dict set metrics hold_wns_${corner}_ns [expr {min(0, [worst_slack -min -corner $corner]) / 1000.0}]
+            }
         }
         report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
             -fields {slew capacitance fanout} -digits 1 > $out/reports/$stage.setup.txt
         report_checks -path_delay max -corner slow -group_path_count 200 -format end > $out/reports/$stage.setup_ends.txt
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/$stage.electrical.txt
+    }
+
+    # Routed stages count the router's markers and the signal nets left without wires.
+    if {$stage in {route final eco}} {
+        set markers 0
+        set report $out/reports/[expr {$stage eq "eco" ? "eco" : "route"}].drc.rpt
+        if {[file exists $report]} {
+            set handle [::open $report]
+            foreach line [split [read $handle] \n] { if {[string match "violation type:*" $line]} { incr markers } }
+            close $handle
+        } else {
+            set markers -1
+        }
+        dict set metrics router_violations $markers
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            if {[$net getWire] eq "NULL"} { incr unrouted }
+        }
+        dict set metrics unrouted_nets $unrouted
     }
 
     set handle [::open $out/reports/$stage.metrics w]
@@ -219,7 +243,8 @@ proc flow::bit_index {name} {
 
 # AFTER THE CLOCK TREE
 # Port budgets count from the mean clock arrival at the registers, so the constraints are read
-# again once the tree stands, and repair works on the propagated clocks.
+# again once the tree stands, and repair works on the propagated clocks. Hold buffers can
+# drive long wires, so slew is repaired after them.
 proc flow::after_tree {hold_margin} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
@@ -227,6 +252,7 @@ proc flow::after_tree {hold_margin} {
     estimate_parasitics -placement
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+    repair_design
     detailed_placement
     check_placement
 }
@@ -244,6 +270,7 @@ proc flow::route {layers hold_margin} {
     global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+    repair_design
     detailed_placement
     global_route -end_incremental
     lassign [split $layers -] bottom top
@@ -251,11 +278,17 @@ proc flow::route {layers hold_margin} {
 }
 
 # FINAL
-proc flow::finish {} {
-    variable out
+proc flow::fill {} {
     filler_placement {DECAP* FILLER*}
     global_connect
     check_placement
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+proc flow::extract {} {
+    variable out
+    variable stage
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/final.spef
+    write_spef $out/$stage.spef
+    foreach corner {slow fast} { read_spef -corner $corner $out/$stage.spef }
 }

@@ -33,7 +33,7 @@ iwc_slice_BLACKBOXES :=
 iwc_BLACKBOXES := iwc_slice
 
 # The top reads the slice as a block, by the abstract and timing views of its last stage.
-SLICE_VIEW_STAGE ?= place
+SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS := $(BUILD)/iwc_slice/views
 iwc_slice_MACRO_LEFS := $(SRAM_LEFS)
 iwc_slice_MACRO_SLOW_LIBS := $(SRAM_LIBS)
@@ -176,3 +176,28 @@ picture:
 synth: $(LEVELS:%=%-synth)
 place: iwc_slice-place iwc-place
 route: iwc_slice-route iwc-route
+final: iwc_slice-final iwc-final
+.PHONY: final
+
+# GDS
+# The final DEF is streamed with the platform's layer map, and every cell takes its layout from
+# the cell libraries; at the top each slice takes its own final GDS.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+iwc_slice_GDS := $(CELL_GDS)
+iwc_GDS := $(CELL_GDS) $(BUILD)/iwc_slice/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/$(2).odb flow/gds.py $($(1)_MACRO_LEFS) $(filter $(BUILD)/%,$($(1)_GDS))
+	@echo "gds $(1) $(2)"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/$(2).def -rd out=$$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" -rd gds="$($(1)_GDS)" \
+	    > $(BUILD)/$(1)/logs/gds_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds_$(2).log; exit 1; }
+	@grep -h "^GDS" $(BUILD)/$(1)/logs/gds_$(2).log
+
+$(1)-gds: $(BUILD)/$(1)/final.gds
+.PHONY: $(1)-gds
+endef
+$(foreach level,$(LEVELS),$(foreach stage,final eco,$(eval $(call gds_rules,$(level),$(stage)))))
+gds: $(LEVELS:%=%-gds)
+.PHONY: gds

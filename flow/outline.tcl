@@ -1,7 +1,7 @@
 # TOP FLOORPLAN NUMBERS
 # The hub carries the broadcast and push buses along the die; its height follows from the
 # horizontal tracks at its middle cut and is settled by the trial route of the top.
-set hub_height 75.6
+set hub_height 70.2
 set slice_channel 9.936
 set side_margin 5.04
 set port_strip 10.26

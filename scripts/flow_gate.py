@@ -21,15 +21,15 @@ def listed(key, keys):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
-    parser.add_argument("--stage", default="place")
+    parser.add_argument("--stage", action="append", help="stage to judge; may repeat (default: place)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
     failed = 0
-    for level in args.levels:
-        metrics = pathlib.Path(args.build, level, "reports", f"{args.stage}.metrics")
+    for stage, level in [(stage, level) for stage in (args.stage or ["place"]) for level in args.levels]:
+        metrics = pathlib.Path(args.build, level, "reports", f"{stage}.metrics")
         if not metrics.exists():
             print(f"FAIL  flow/{level}: no metrics file {metrics}")
             failed += 1
@@ -39,20 +39,32 @@ def main():
             parts = line.split()
             if len(parts) == 2:
                 figures[parts[0]] = parts[1]
-        for name in ("setup_wns_slow_ns", "setup_wns_fast_ns"):
+        names = ["setup_wns_slow_ns", "setup_wns_fast_ns"]
+        if stage not in ("floorplan", "pdn", "place"):
+            names += ["hold_wns_slow_ns", "hold_wns_fast_ns"]
+        if stage in ("route", "final", "eco"):
+            names += ["router_violations", "unrouted_nets"]
+        for name in names:
             if name not in figures:
                 print(f"FAIL  flow/{level}: {name} missing from {metrics}")
                 failed += 1
                 continue
             value = float(figures[name])
-            key = f"flow_{level}_{args.stage}_{name}"
-            if value < 0 and not listed(key, keys):
-                print(f"FAIL  flow/{level}: {key} {value:.3f} ns, not in {args.pending}")
+            key = f"flow_{level}_{stage}_{name}"
+            counted = not name.endswith("_ns")
+            if counted and value < 0:
+                print(f"FAIL  flow/{level}: {key} was not counted (its report is missing)")
                 failed += 1
-            elif value < 0:
-                print(f"OPEN  {key}: {value:.3f} ns (listed)")
+                continue
+            bad = value > 0 if counted else value < 0
+            shown = f"{value:.0f}" if counted else f"{value:.3f} ns"
+            if bad and not listed(key, keys):
+                print(f"FAIL  flow/{level}: {key} {shown}, not in {args.pending}")
+                failed += 1
+            elif bad:
+                print(f"OPEN  {key}: {shown} (listed)")
             else:
-                print(f"PASS  {key}: {value:.3f} ns")
+                print(f"PASS  {key}: {shown}")
     return 1 if failed else 0
 
 

@@ -18,6 +18,8 @@ foreach name $eco_nets {
 global_route -end_incremental
 detailed_route -output_drc $flow::out/reports/eco.drc.rpt -bottom_routing_layer [lindex {M2 M7} 0] -top_routing_layer [lindex {M2 M7} 1]
 
-flow::finish
-flow::report
+flow::fill
 flow::save
+
+flow::extract
+flow::report

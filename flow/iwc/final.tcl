@@ -6,7 +6,8 @@ flow::open iwc final route
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-flow::finish
-
-flow::report
+flow::fill
 flow::save
+
+flow::extract
+flow::report

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. common.tcl]
 flow::open iwc_slice final route
 
-flow::finish
-
-flow::report
+flow::fill
 flow::save
+
+flow::extract
+flow::report

@@ -36,6 +36,8 @@ routing_layers
 # Word order comes from the write data port that reaches each SRAM first.
 set pin_channel 14.04
 set macro_halo 2.0
+# SRAMs that abut break the M4 spacing rule between their obstructions.
+set macro_gap 0.54
 set x_step 0.054
 set y_step 0.048
 
@@ -70,7 +72,7 @@ set middle_left [expr {[[[lindex $words 1] getBBox] xMax] / double($unit)}]
 set middle_right [expr {[[[lindex $words 2] getBBox] xMin] / double($unit)}]
 set parity [lindex [flow::insts_of fakeram_256x64] 0]
 lassign [flow::master_size fakeram_256x64] parity_width parity_height
-place_sram $parity $middle_left [expr {$core_top - $parity_height}] MY
+place_sram $parity [expr {$middle_left + $macro_gap}] [expr {$core_top - $parity_height}] MY
 
 # TAG SRAMS
 # Two columns of four against the backs of the middle data SRAMs, below the parity SRAM,
@@ -82,11 +84,11 @@ set column_top [list $tag_top $tag_top]
 set way 0
 foreach inst $tags {
     set column [expr {$way / 4}]
-    set y [expr {[lindex $column_top $column] - $tag_height}]
+    set y [expr {[lindex $column_top $column] - $tag_height - ($way % 4 ? $macro_gap : 0)}]
     if {$column == 0} {
-        place_sram $inst $middle_left $y MY
+        place_sram $inst [expr {$middle_left + $macro_gap}] $y MY
     } else {
-        place_sram $inst [expr {$middle_right - $tag_width}] $y R0 right
+        place_sram $inst [expr {$middle_right - $tag_width - $macro_gap}] $y R0 right
     }
     lset column_top $column [expr {[[$inst getBBox] yMin] / double($unit)}]
     incr way
@@ -103,7 +105,7 @@ for {set byte 0} {$byte < 64} {incr byte} {
         [list "push_be\[$byte\]"]]
 }
 set control_inputs [flow::ports wr_valid wr_line* wr_class* wr_tag* cfg_* push_go push_tag* clm_credit gnt_* rcl_*]
-set test [flow::ports clk rst_n scan_en test_mode scan_in* scan_out*]
+set test [flow::ports clk rst_n scan_en scan_in* scan_out*]
 set control_outputs [flow::ports wr_slot rdy_* wd_* push_valid push_line* push_class* push_poison clm_valid clm_line* \
     clm_entry* ack_* parity_error init_done]
 set control [concat $control_inputs $test $control_outputs]

@@ -16,6 +16,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage in {floorplan pdn place}} {
     estimate_parasitics -placement
+} elseif {$stage in {final eco}} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(LEVEL_DIR)/$stage.spef
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing

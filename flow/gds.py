@@ -1,0 +1,34 @@
+# Run as: klayout -zz -r flow/gds.py -rd def=... -rd out=... -rd lefs="..." -rd gds="..." -rd tech=...
+import pya
+
+# Cell layouts, in order: a cell found in an earlier file is kept, so the standard cells inside
+# a hardened block's GDS resolve to the library's own.
+library = pya.Layout()
+options = pya.LoadLayoutOptions()
+options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in gds.split():
+    library.read(path, options)
+
+technology = pya.Technology()
+technology.load(tech)
+reader = technology.load_layout_options
+config = reader.lefdef_config
+config.lef_files = lefs.split()
+config.read_lef_with_def = False
+config.macro_layouts = [library]
+# Take every macro's geometry from the cell layouts; a macro without one (the SRAM models)
+# stays an empty cell and is judged as a black box.
+config.macro_resolution_mode = 2
+config.produce_fills = True
+reader.lefdef_config = config
+
+layout = pya.Layout()
+layout.read(globals()["def"], reader)
+top = layout.top_cell()
+
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
+print("GDS: %d cells, top %s, empty: %s" % (layout.cells(), top.name, " ".join(empty) or "none"))
+for name in empty:
+    if not name.startswith("fakeram_"):
+        raise SystemExit("GDS: cell %s has no layout" % name)
+layout.write(out)
