@@ -19,6 +19,11 @@ SDC_HELPER_DIR ?= /opt/signoff
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOK = $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
 
+# FLAT TIMING
+# The router's timer runs the flat sessions: half a minute and 2 GB each, where sta took 28
+# minutes and 9 GB on the same netlists.
+STA_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
 # PICTURES
 # The router draws no picture, so layouts go to OpenROAD as DEF.
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit

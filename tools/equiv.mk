@@ -1,0 +1,70 @@
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own folder, so each run
+# goes in the real folder behind the build link, with its inputs in in/ below.
+PYTHON ?= python3
+EQUIV_JOB := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))equiv_job.py)
+EQUIV_LEVELS := iwc_slice iwc
+EQUIV_STAGE ?=
+EQUIV_NETLIST ?=
+EQUIV_OUT ?=
+EQUIV_WALL ?= 3600
+EQUIV_GOLDEN_X ?= free
+
+# DESIGN
+iwc_slice_EQUIV_CLOCKS := clk
+iwc_EQUIV_CLOCKS := clk ring_clk
+iwc_slice_EQUIV_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
+iwc_EQUIV_LIBS = $(SLOW_LIBS)
+EQUIV_HELD := scan_en test_mode
+EQUIV_SCAN_OUTPUTS := scan_out
+
+# LAST NETLIST
+# The ECO netlist counts only while it is newer than the final one.
+equiv_stage = $(if $(EQUIV_STAGE),echo $(EQUIV_STAGE),cd $(BUILD)/$(1) 2>/dev/null && \
+    if [ eco.v -nt final.v ]; then echo eco; elif [ -f final.v ]; then echo final; \
+    elif [ -f route.v ]; then echo route; elif [ clock.v -nt place.v ]; then echo clock; \
+    elif [ -f place.v ]; then echo place; fi)
+
+# RUN
+# $(1) level, $(2) netlist, $(3) folder, $(4) the result expected where it is not a proof. Only
+# exit 0 is a proof, and 2 (no answer) can hide a real fault.
+define equiv_run
+@set -e; mkdir -p $(3); folder=$$(realpath $(3)); \
+	test -f "$(2)" || { echo "equiv $(1): no netlist $(2)"; exit 1; }; \
+	netlist=$$(realpath $(2)); stages=$$(realpath -q $(BUILD)/$(1)/stages || true); \
+	echo "equiv $(1): $$netlist"; \
+	cd $$folder; rm -rf in; mkdir in; \
+	$(EQUIV_REF) --top $(1) $(addprefix --lib ,$($(1)_EQUIV_LIBS)) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
+	    $(addprefix -G ,$($(1)_PARAMETERS)) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	    --threads $(THREADS) --findings in/ref.findings -o in/ref.v $(abspath $(RTL_FILES)) > ref.log 2>&1 \
+	    || { tail -20 ref.log; exit 1; }; \
+	$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $$netlist $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	    $(addprefix --lib ,$($(1)_EQUIV_LIBS)) $(addprefix --clock ,$($(1)_EQUIV_CLOCKS)) $(addprefix --hold ,$(EQUIV_HELD)) \
+	    $${stages:+--stages $$stages} --golden-x $(EQUIV_GOLDEN_X) --wall $(EQUIV_WALL) --threads $(THREADS) > job.log; \
+	status=0; /usr/bin/time -f '%e s %M kB' -o time.txt $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; \
+	case $$status in 0) result="equal";; 1) result="not equal";; 2) result="no answer";; \
+	    3) result="netlist refused";; 4) result="job refused";; *) result="checker failed";; esac; \
+	{ echo "netlist $$netlist"; cat job.log; \
+	  grep -hE 'ladder left out|Found difference|Verdict:' run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-600; \
+	  echo "$$(tail -1 time.txt), exit $$status"; echo "equiv $(1): $$result"; } > verdict.txt; \
+	cat verdict.txt; $(if $(4),[ "$$result" = "$(4)" ],exit $$status)
+endef
+
+$(EQUIV_LEVELS:%=equiv-%): equiv-%:
+	$(call equiv_run,$*,$(or $(EQUIV_NETLIST),$(BUILD)/$*/$$($(call equiv_stage,$*)).v),$(or $(EQUIV_OUT),$(BUILD)/equiv/$*))
+
+equiv: $(EQUIV_LEVELS:%=equiv-%)
+
+# BAD INPUT
+# The placed slice must pass, and a copy of it with one AND made an OR must fail as unequal.
+EQUIV_CASES := tests/cases
+EQUIV_CASE_NETLIST ?= $(BUILD)/iwc_slice/place.v
+
+equiv-cases:
+	@mkdir -p $(BUILD)/equiv/cases
+	$(call equiv_run,iwc_slice,$(EQUIV_CASE_NETLIST),$(BUILD)/equiv/cases/unchanged)
+	@$(PYTHON) $(EQUIV_CASES)/equiv_swapped_gate/swap_gate.py $(EQUIV_CASE_NETLIST) $(BUILD)/equiv/cases/swapped_gate.v
+	$(call equiv_run,iwc_slice,$(BUILD)/equiv/cases/swapped_gate.v,$(BUILD)/equiv/cases/swapped_gate,not equal)
+	@echo "swapped_gate: failed as planted"
+
+.PHONY: equiv equiv-cases $(EQUIV_LEVELS:%=equiv-%)
