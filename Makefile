@@ -1,18 +1,20 @@
 # Tianguan-IWC build
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all bench model synth place route signoff clean ci
 
 all: place
 
 include tools/tools.mk
+include tools/equiv.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/dft.mk
+-include scripts/flat.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -20,31 +22,34 @@ clean:
 # CONTINUOUS INTEGRATION
 # Each step is run and counted; the last line gives the totals.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock function place early_slice early_top floorplan slvt cases flow_gate scan xcheck dft_cases
+CI_STEPS := lock function flow early_slice early_top floorplan slvt cases flow_gate scan xcheck dft_cases equiv equiv_cases
 
 ci_lock        = signoff lock
-ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
-ci_place       = $(MAKE) --no-print-directory place THREADS=8
+ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+ci_flow        = $(MAKE) --no-print-directory final THREADS=8
 ci_early_slice = signoff run signoff/iwc_slice.toml --early $(BUILD)/iwc_slice/place.def --out $(CI_DIR)/early_slice
 ci_early_top   = signoff run signoff/iwc.toml --early $(BUILD)/iwc/place.def --out $(CI_DIR)/early_top
 ci_floorplan   = $(MAKE) --no-print-directory check-floorplan
 ci_slvt        = $(MAKE) --no-print-directory check-slvt
 ci_cases       = $(MAKE) --no-print-directory check-cases
-ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice iwc
-ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc
-ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist
+ci_flow_gate   = python3 scripts/flow_gate.py --stage place --stage final iwc_slice iwc
+ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=final
+ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist DFT_STAGE=final
 ci_dft_cases   = $(MAKE) --no-print-directory dft-cases
+ci_equiv       = $(MAKE) --no-print-directory equiv
+ci_equiv_cases = $(MAKE) --no-print-directory equiv-cases
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    case $$step in \
-	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; place) command='$(ci_place)' ;; \
+	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; flow) command='$(ci_flow)' ;; \
 	        early_slice) command='$(ci_early_slice)' ;; early_top) command='$(ci_early_top)' ;; \
 	        floorplan) command='$(ci_floorplan)' ;; slvt) command='$(ci_slvt)' ;; cases) command='$(ci_cases)' ;; \
 	        flow_gate) command='$(ci_flow_gate)' ;; scan) command='$(ci_scan)' ;; \
 	        xcheck) command='$(ci_xcheck)' ;; dft_cases) command='$(ci_dft_cases)' ;; \
+	        equiv) command='$(ci_equiv)' ;; equiv_cases) command='$(ci_equiv_cases)' ;; \
 	    esac; \
 	    echo "=== $$step: $$command"; \
 	    if $$command > $(CI_DIR)/$$step.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$step"; \
