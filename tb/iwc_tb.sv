@@ -1808,6 +1808,21 @@ module iwc_tb;
       model.fail($sformatf("%s: no claim request for line %h", where, line));
   endtask
 
+  function automatic bit claimed_since(bit [39:0] line, longint since);
+    return ha_claim_cycle.exists(line) && ha_claim_cycle[line] >= since;
+  endfunction
+
+  task automatic wait_claimed(bit [39:0] line, longint since, string where);
+    int guard;
+    guard = 0;
+    while (!claimed_since(line, since) && guard < 400) begin
+      cycles(1);
+      guard++;
+    end
+    if (!claimed_since(line, since))
+      model.fail($sformatf("%s: no claim request for line %h", where, line));
+  endtask
+
   task automatic wait_committed(bit [39:0] line, string where);
     int guard;
     guard = 0;
@@ -2115,6 +2130,82 @@ module iwc_tb;
     drain(where);
   endtask
 
+  // A parked write that waits for a way or a claim slot takes no issue slot, so hits in other sets keep
+  // the slice at one write a pair. Class-1 writes parked behind a held claim fill the entries below, so
+  // that over the eight rounds the write parked for a way sits in every entry, and so does the one
+  // parked for a claim slot. The fillers drain before the hits start, and three writes stay held.
+  task automatic parked_writes_idle(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] hits[10];
+    bit [39:0] region;
+    bit [39:0] first;
+    bit [39:0] blocker;
+    bit [39:0] way_write;
+    bit [39:0] claim_write;
+    bit [39:0] fillers[$];
+    longint    start;
+    int        guard;
+    real       rate;
+    where = $sformatf("parked writes in slice %0d", slice);
+    foreach (hits[i]) begin
+      hits[i] = slice_line(base, slice, i);
+      send_full(i % 4, hits[i]);
+    end
+    drain(where);
+    region = base ^ 40'h500000;
+    for (int round = 0; round < 8; round++) begin
+      first = set_neighbour(slice_line(region, slice, 26), round);
+      blocker = set_neighbour(slice_line(region, slice, 24), 2 * round);
+      way_write = set_neighbour(slice_line(region, slice, 24), 2 * round + 1);
+      claim_write = set_neighbour(slice_line(region, slice, 25), round);
+      fillers.delete();
+      for (int i = 0; i < round; i++)
+        fillers.push_back(set_neighbour(slice_line(region, slice, i < 5 ? 27 + i : 5 + i), round));
+
+      // held claims of classes 1 and 2, then the parked writes in entry order
+      start = cycle;
+      ha_hold_line[first] = 1;
+      ha_hold_line[blocker] = 1;
+      send_full(4, first);
+      wait_claim(first, where);
+      send_full(8, blocker);
+      wait_claim(blocker, where);
+      foreach (fillers[i])
+        send_full(5 + i % 3, fillers[i]);
+      send_full(9, way_write);
+      if (round < 7)
+        send_full(10, claim_write);
+      cycles(20);
+      ha_hold_line.delete(first);
+      wait_committed(first, where);
+      foreach (fillers[i])
+        wait_committed(fillers[i], where);
+      // with the way write in entry 7, the claim-slot write takes entry 0 once the fillers have left
+      if (round == 7) begin
+        send_full(10, claim_write);
+        cycles(20);
+      end
+      if (claimed_since(way_write, start) || claimed_since(claim_write, start))
+        model.fail($sformatf("%s: a class-2 write claimed while its way or claim slot was held", where));
+
+      // hits to owned lines of other sets
+      meter_start(8);
+      for (int i = 0; i < 48; i++)
+        send_full(i % 4, hits[i % 10]);
+      guard = 0;
+      while ((rc_queue.size() > 0 || model.pending_count() > 3) && guard < 600) begin
+        cycles(1);
+        guard++;
+      end
+      rate = meter_rate();
+      if (rate < 49.95)
+        model.fail($sformatf("%s, round %0d: hits run at %.1f%% beside writes parked for a way and a claim slot, the slice takes one a pair",
+                             where, round, rate));
+      ha_hold_line.delete(blocker);
+      drain(where);
+    end
+  endtask
+
   // A partial hit right behind hits at the slice's full rate, so that its merge meets their data writes
   task automatic partial_behind_full(bit [39:0] base, int slice);
     bit [39:0] target;
@@ -2139,6 +2230,52 @@ module iwc_tb;
     send(13, line, random.line_data(), random.byte_enables());
     send(2, line, random.line_data(), random.byte_enables());
     drain($sformatf("whole line across classes in slice %0d", slice));
+  endtask
+
+  // A class-2 miss parks for a way while the line in way 0 of its set waits for a held grant. A mask that
+  // adds one more way must wake it, so it claims before that grant. Every added way is tried in every
+  // slice, four slices at a time to stay inside the posted pool.
+  task automatic mask_wakes_parked(bit [39:0] base);
+    string     where;
+    bit [39:0] blockers[4];
+    bit [39:0] parked[4];
+    int        slice;
+    longint    start;
+    longint    restored;
+    where = "mask change wakes a write parked for a way";
+    ring_write(REG_CLAIM_LIMIT + 2, 16'h0002);
+    ring_settle();
+    for (int way = 1; way < 8; way++)
+      for (int group = 0; group < 2; group++) begin
+        start = cycle;
+        for (int i = 0; i < 4; i++) begin
+          slice = 4 * group + i;
+          blockers[i] = set_neighbour(slice_line(base, slice, 6 + i), 2 * way);
+          parked[i] = set_neighbour(slice_line(base, slice, 6 + i), 2 * way + 1);
+          ha_hold_line[blockers[i]] = 1;
+          send_full(8, blockers[i]);
+        end
+        foreach (blockers[i])
+          wait_claim(blockers[i], where);
+        foreach (parked[i])
+          send_full(9, parked[i]);
+        cycles(20);
+        foreach (parked[i])
+          if (claimed_since(parked[i], start))
+            model.fail($sformatf("%s: line %h claimed while the one way of its class was busy", where, parked[i]));
+
+        ring_write(REG_WAY_MASK + 2, 16'h0001 | 16'(1 << way));
+        foreach (parked[i])
+          wait_claimed(parked[i], start, $sformatf("%s, way %0d added", where, way));
+        foreach (blockers[i])
+          ha_hold_line.delete(blockers[i]);
+        ring_write(REG_WAY_MASK + 2, 16'h0001);
+        ring_idle();
+        restored = cycle;
+        drain(where);
+        while (cycle < restored + model.settle_cycles)
+          cycles(1);
+      end
   endtask
 
   task automatic test_slices();
@@ -2171,7 +2308,9 @@ module iwc_tb;
       way_wait(base ^ 40'h200000, slice);
       reclaim_meets_grant(base ^ 40'h300000, slice);
       recall_after_commit(base ^ 40'h400000, base, slice);
+      parked_writes_idle(base, slice);
     end
+    mask_wakes_parked(base ^ 40'h600000);
   endtask
 
   task automatic ring_write_arrived(bit [7:0] address, bit [15:0] data);
