@@ -19,7 +19,10 @@ module iwc_reset_sync (
     end
   end
 
-  // In test mode the raw reset passes so that scan controls it directly
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // In test mode the raw reset passes so that scan controls it directly. The
+  // synchronizer clears as soon as rst_in_n falls, so an OR stands for the mux;
+  // a mux could be built with rst_in_n in a consensus term, which timing reads
+  // as a path from rst_in_n in functional mode too.
+  assign rst_out_n = stage2 | (test_mode & rst_in_n);
 
 endmodule
