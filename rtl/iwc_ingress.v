@@ -108,21 +108,33 @@ module iwc_ingress (
 
   // The tail entry is written even when the write bypasses the FIFO, because
   // the tail only moves on a real push
+  // Each entry has one clock gate for each eighth of the data, so that a gated
+  // clock stays within its byte lanes of the hub; the fields above the byte
+  // enables ride with the fifth, beside the control pins.
   genvar slot_index;
+  genvar part_index;
   generate
     for (slot_index = 0; slot_index < DEPTH; slot_index = slot_index + 1) begin : fifo
-      wire             entry_clk;
+      wire [7:0]       entry_clk;
+      wire             entry_enable = (write_in & tail[slot_index]) | ~rst_n;
       reg  [WIDTH-1:0] entry;
 
-      iwc_clock_gate u_gate (
-        .CLK  (clk),
-        .ENA  ((write_in & tail[slot_index]) | ~rst_n),
-        .SE   (scan_en),
-        .GCLK (entry_clk)
-      );
+      for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : part
+        iwc_clock_gate u_gate (
+          .CLK  (clk),
+          .ENA  (entry_enable),
+          .SE   (scan_en),
+          .GCLK (entry_clk[part_index])
+        );
 
-      always @(posedge entry_clk) begin
-        entry <= in_entry;
+        always @(posedge entry_clk[part_index]) begin
+          entry[64 * part_index +: 64]     <= in_entry[64 * part_index +: 64];
+          entry[512 + 8 * part_index +: 8] <= in_entry[512 + 8 * part_index +: 8];
+        end
+      end
+
+      always @(posedge entry_clk[4]) begin
+        entry[WIDTH-1:576] <= in_entry[WIDTH-1:576];
       end
 
       assign head_chain[slot_index + 1] = head_chain[slot_index]
