@@ -26,15 +26,15 @@ CI_STEPS := lock function flow early_slice early_top floorplan slvt cases flow_g
 
 ci_lock        = signoff lock
 ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-ci_flow        = $(MAKE) --no-print-directory final THREADS=8
+ci_flow        = $(MAKE) --no-print-directory eco THREADS=8
 ci_early_slice = signoff run signoff/iwc_slice.toml --early $(BUILD)/iwc_slice/place.def --out $(CI_DIR)/early_slice
 ci_early_top   = signoff run signoff/iwc.toml --early $(BUILD)/iwc/place.def --out $(CI_DIR)/early_top
 ci_floorplan   = $(MAKE) --no-print-directory check-floorplan
 ci_slvt        = $(MAKE) --no-print-directory check-slvt
 ci_cases       = $(MAKE) --no-print-directory check-cases
-ci_flow_gate   = python3 scripts/flow_gate.py --stage place --stage final iwc_slice iwc
-ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=final
-ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist DFT_STAGE=final
+ci_flow_gate   = python3 scripts/flow_gate.py --stage place --stage eco iwc_slice iwc
+ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=eco
+ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist DFT_STAGE=eco
 ci_dft_cases   = $(MAKE) --no-print-directory dft-cases
 ci_equiv       = $(MAKE) --no-print-directory equiv
 ci_equiv_cases = $(MAKE) --no-print-directory equiv-cases

@@ -263,18 +263,46 @@ proc flow::free_delay_cells {} {
 }
 
 # ROUTING
-proc flow::route {layers hold_margin} {
+proc flow::route {layers hold_margin {repair 1}} {
     variable out
     global_route -guide_file $out/route.guide -congestion_report_file $out/reports/route.congestion.rpt
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-    repair_design
-    detailed_placement
-    global_route -end_incremental
+    if {$repair} {
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        repair_timing -setup
+        repair_timing -hold -hold_margin $hold_margin
+        repair_design
+        detailed_placement
+        global_route -end_incremental
+    }
     lassign [split $layers -] bottom top
     detailed_route -output_drc $out/reports/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+}
+
+# ECO
+# A net's pins and their cells' places and masters, so that a round's touched nets are found
+# by comparison and only their wires are routed again.
+proc flow::net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+proc flow::touched_nets {before} {
+    set after [net_snapshot]
+    set touched {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+    }
+    return $touched
 }
 
 # FINAL

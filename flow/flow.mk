@@ -23,6 +23,9 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 # DESIGN
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+# The slice is synthesized from its own files alone, so that a change in the hub leaves it be.
+iwc_slice_RTL_FILES = $(filter rtl/iwc_slice% rtl/iwc_sram_% rtl/iwc_clock_gate%,$(RTL_FILES))
+iwc_RTL_FILES = $(RTL_FILES)
 SIGNOFF_MODE ?= func
 PENDING_ENTRIES ?=
 iwc_slice_SDC ?= constraints/iwc_slice.sdc
@@ -33,7 +36,7 @@ iwc_slice_BLACKBOXES :=
 iwc_BLACKBOXES := iwc_slice
 
 # The top reads the slice as a block, by the abstract and timing views of its last stage.
-SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_STAGE ?= eco
 SLICE_VIEWS := $(BUILD)/iwc_slice/views
 iwc_slice_MACRO_LEFS := $(SRAM_LEFS)
 iwc_slice_MACRO_SLOW_LIBS := $(SRAM_LIBS)
@@ -42,6 +45,7 @@ iwc_slice_MACRO_TYPICAL_LIBS := $(SRAM_LIBS)
 iwc_MACRO_LEFS := $(SLICE_VIEWS)/iwc_slice.lef
 iwc_MACRO_SLOW_LIBS := $(SLICE_VIEWS)/iwc_slice_slow.lib
 iwc_MACRO_FAST_LIBS := $(SLICE_VIEWS)/iwc_slice_fast.lib
+iwc_MACRO_TYPICAL_LIBS := $(SLICE_VIEWS)/iwc_slice_typical.lib
 
 STAGES := floorplan pdn place clock route final
 LEVELS := iwc_slice iwc
@@ -69,7 +73,7 @@ level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREA
 
 define level_rules
 # SYNTHESIS OF $(1)
-$(BUILD)/$(1)/synth.sig: $(RTL_FILES) $($(1)_SDC) $(SYNTH_SCRIPT) $(filter-out %.lef,$($(1)_MACRO_SLOW_LIBS)) FORCE
+$(BUILD)/$(1)/synth.sig: $($(1)_RTL_FILES) $($(1)_SDC) $(SYNTH_SCRIPT) $(filter-out %.lef,$($(1)_MACRO_SLOW_LIBS)) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(1) $($(1)_PARAMETERS) $(SIGNOFF_MODE) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
@@ -78,7 +82,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	@DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
 	LIB_FILES="$(SLOW_LIBS)" MACRO_LIB_FILES="$($(1)_MACRO_SLOW_LIBS)" \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
-	RTL_FILES="$(RTL_FILES)" RTL_PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	RTL_FILES="$($(1)_RTL_FILES)" RTL_PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SDC_FILE=$($(1)_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	/usr/bin/time -f '%e s %M kB' -o $(BUILD)/$(1)/logs/synth.time $(SYNTH) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
@@ -94,8 +98,9 @@ $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v flow/$(1)/setup.tcl flow/$(1)
 endef
 
 # Each later stage starts from the database of the stage before it. An ECO round runs on the
-# final database with the edits that ECO_ROUND names.
-ECO_ROUND ?=
+# final database with the edits that ECO_ROUND names; the base revision's round repairs the
+# last misses of the routed design.
+ECO_ROUND ?= flow/closing/round.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
     $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(ECO_ROUND)) FORCE
@@ -177,7 +182,8 @@ synth: $(LEVELS:%=%-synth)
 place: iwc_slice-place iwc-place
 route: iwc_slice-route iwc-route
 final: iwc_slice-final iwc-final
-.PHONY: final
+eco: iwc_slice-eco iwc-eco
+.PHONY: final eco
 
 # GDS
 # The final DEF is streamed with the platform's layer map, and every cell takes its layout from
@@ -185,7 +191,7 @@ final: iwc_slice-final iwc-final
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 iwc_slice_GDS := $(CELL_GDS)
-iwc_GDS := $(CELL_GDS) $(BUILD)/iwc_slice/final.gds
+iwc_GDS := $(CELL_GDS) $(BUILD)/iwc_slice/eco.gds
 
 define gds_rules
 $(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/$(2).odb flow/gds.py $($(1)_MACRO_LEFS) $(filter $(BUILD)/%,$($(1)_GDS))
@@ -195,9 +201,40 @@ $(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/$(2).odb flow/gds.py $($(1)_MACRO_LEFS) $(
 	    > $(BUILD)/$(1)/logs/gds_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds_$(2).log; exit 1; }
 	@grep -h "^GDS" $(BUILD)/$(1)/logs/gds_$(2).log
 
-$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-gds: $(BUILD)/$(1)/eco.gds
 .PHONY: $(1)-gds
 endef
 $(foreach level,$(LEVELS),$(foreach stage,final eco,$(eval $(call gds_rules,$(level),$(stage)))))
 gds: $(LEVELS:%=%-gds)
 .PHONY: gds
+
+# TOP VIEWS
+TOP_VIEWS := $(BUILD)/iwc/views
+$(TOP_VIEWS)/views.sig: $(BUILD)/iwc/eco.odb flow/iwc/views.tcl $(FLOW_LIBRARY) $(iwc_SDC) FORCE
+	$(call signature,$(filter-out FORCE,$^),eco slow fast typical)
+
+$(TOP_VIEWS)/iwc.lef: $(TOP_VIEWS)/views.sig
+	@mkdir -p $(TOP_VIEWS) $(BUILD)/iwc/logs
+	@echo "views iwc eco"
+	@for corner in slow fast typical; do \
+	    $(call level_env,iwc) VIEW_STAGE=eco VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
+	        $(PNR) flow/iwc/views.tcl > $(BUILD)/iwc/logs/views_$$corner.log 2>&1 \
+	        || { tail -30 $(BUILD)/iwc/logs/views_$$corner.log; exit 1; }; \
+	done
+
+iwc-views: $(TOP_VIEWS)/iwc.lef
+.PHONY: iwc-views
+
+# HAND-OFF
+# GDS, abstract, timing views at three corners, netlist, SPEF and constraints of each level,
+# from the database that sign-off reads.
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/eco.gds $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef $($(1)_SDC) \
+    $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typical.lib
+handoff: iwc_slice-gds iwc-gds iwc_slice-views iwc-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/iwc_slice $(HANDOFF)/iwc
+	@cp $(call handoff_files,iwc_slice,$(SLICE_VIEWS)) $(HANDOFF)/iwc_slice/
+	@cp $(call handoff_files,iwc,$(TOP_VIEWS)) $(HANDOFF)/iwc/
+	@ls -l $(HANDOFF)/iwc_slice $(HANDOFF)/iwc
+.PHONY: handoff

@@ -6,10 +6,12 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $out/$stage.def
 
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
 proc picture {name options} {
+    global width
     set words {}
     foreach {control value} $options { lappend words -display_option [list $control $value] }
-    save_image -width 2000 {*}$words $name
+    save_image -width $width {*}$words $name
 }
 
 # CELLS AND BLOCKS

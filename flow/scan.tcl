@@ -130,7 +130,7 @@ proc scan::driver {net} {
 # The net that feeds the chain's first scan input, behind the input port's buffers.
 proc scan::head_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         set next ""
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -156,7 +156,7 @@ proc scan::tail_pin {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set load $bterm
     set net [$bterm getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         set source [driver $net]
         if {$source eq ""} break
         set inst [$source getInst]

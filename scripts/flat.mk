@@ -5,10 +5,11 @@ PYTHON ?= python3
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_TOP_NETLIST ?= $(BUILD)/iwc/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/iwc/final.spef
-FLAT_SLICE_NETLIST ?= $(BUILD)/iwc_slice/final.v
-FLAT_SLICE_SPEF ?= $(BUILD)/iwc_slice/final.spef
+FLAT_STAGE ?= eco
+FLAT_TOP_NETLIST ?= $(BUILD)/iwc/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(BUILD)/iwc/$(FLAT_STAGE).spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/iwc_slice/$(FLAT_STAGE).v
+FLAT_SLICE_SPEF ?= $(BUILD)/iwc_slice/$(FLAT_STAGE).spef
 FLAT_CASES := tests/cases
 
 # FLAT_TRIAL=1 lets a top without parasitics through (place.v, say) and then checks the

@@ -3,8 +3,8 @@ design = "designs/iwc_slice.json"
 
 [files]
 synth = "build/iwc_slice/synth.v"
-def = "build/iwc_slice/final.def"
-gds = "build/iwc_slice/final.gds"
+def = "build/iwc_slice/eco.def"
+gds = "build/iwc_slice/eco.gds"
 
 # MODES
 [[mode]]

@@ -1,6 +1,9 @@
+# The top keeps a tenth of each layer's tracks in reserve, not a quarter: with a quarter the
+# first global route found every crowded gcell edge with free tracks, and the incremental route
+# after repair did not converge.
 proc routing_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2-M7 0.10
 }
 set_wire_rc -clock -layer M5
 

@@ -9,12 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the slice's supply pins, which
-# the top reaches from M7. They are twice the minimum strap width, for the slice's share of
-# the drop (0.8%).
+# the top reaches from M7. The M6 straps are twice the minimum width and the M5 straps stand
+# at half the first pitch, for the slice's share of the drop (0.8%); the cells beside the
+# tag SRAMs, far from the core's M5 straps, had dropped 1.6%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core's M5 straps stop at the SRAMs, so each SRAM gets straps of its own across its M4
 # supply pins, tied up to the M6 straps. Without them the tag SRAMs, fed only at their
 # edges, showed the slice's worst drop (about 3%).
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
