@@ -215,6 +215,13 @@ Each crossing is a toggle handshake on two-flop synchronizers, and its word is h
 
 Each reset is asserted asynchronously and released through ``iwc_reset_sync`` in its own domain. The synchronizer flops are the only ones with an asynchronous reset and stay off the scan chains. All other registers use synchronous reset, because the kit's scan flops have none. Every clock gate's enable includes the synchronized reset, so registers behind a gate are reset too. With ``test_mode`` high the synchronizer passes the reset pin straight through, so that scan controls it.
 
+Clock trees
+~~~~~~~~~~~
+
+The slice's tree is built by the router with a skew bound of 10 ps. The SRAM clock pins come off the clock before the tree is built, since the tree builder would give them a tree of their own that runs well ahead of the flops. After the tree each SRAM gets a BUFx12f beside its clock pin, fed from two tree levels above the leaf of the nearest flop, so that the SRAM is clocked with the flops around it or slightly ahead of them. An SRAM input needs 50 ps of hold, and a leaf net that carried the SRAM's 25 fF pin across the slice had clocked it 184 ps late.
+
+The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view (251 to 342 ps at the slow corner), so that a path across the slice boundary sees the two ends clocked together. Each ingress FIFO entry has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes. The top's tree is not yet balanced (see the run records).
+
 The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls, and the crossings need nothing more, so both minimum lengths carry margin. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
 
 * Tag path: 2 ``clk`` for the synchronizer, 1 for the slice's reset register, 32 for the tag clear and 2 from ``init_done`` to the ``iw_credit`` register, 37 ``clk`` in all.
@@ -239,7 +246,7 @@ Scan covers every flop but the synchronizers. In ``shift`` mode both clocks run 
    * - ``scan_in[39]``, ``scan_out[39]``
      - the ring chain
 
-After a scan shift both resets must be applied, because the ring registers then hold shifted data. A shift simulation through every chain and a four-state simulation in which no control output is unknown after reset run as the project's own checks.
+The chains are stitched by location after the first global placement and re-ordered after the clock tree, so that flops on one leaf of the tree follow each other on a chain. Most scan paths then start and end on one leaf net, and hold repair has few of them to pad. After a scan shift both resets must be applied, because the ring registers then hold shifted data. A shift simulation through every chain and a four-state simulation in which no control output is unknown after reset run as the project's own checks.
 
 Floorplan
 ---------
@@ -304,10 +311,36 @@ The 1,350 south-edge nets reach the hub on M7 across the south row, which the sl
 
 The hub (70 um by 636 um) is sized by its tracks, not its cells. The top's 31,000 cells fill roughly a tenth of it.
 
+The registers of the wide paths are placed in bands along the hub before global placement, each at the x of the pins that it serves, and are fixed until the logic between them is placed. Without the bands the FIFO and the dispatch copies crowded the middle of the hub, 3,005 nets crossed the middle cut, and the east dispatch copy sat beside the FIFO, 300 to 600 um from its slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, south to north
+     - registers
+     - x of each register
+   * - hub bottom + 1.1 um, 8 rows
+     - capture registers of the south slices (4 x 619)
+     - its slice's push pin
+   * - hub bottom + 4.3 um, up to 30 rows
+     - ingress FIFO, 10 x 625 bits
+     - a block in its byte's lane above the inbound pins; line, class, tag and slice above the control pins
+   * - hub bottom + 14 um, 8 rows
+     - write-update registers (``wu_data``, ``wu_be``)
+     - its output pin
+   * - hub middle, 8 rows
+     - west and east dispatch copies (2 x 622)
+     - half a slice pitch east of its pin on slice 0 or slice 2, at most about 90 um from its four pins
+   * - hub top - 3.2 um, 8 rows
+     - capture registers of the north slices (4 x 619)
+     - its slice's push pin
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7. M8 and M9 carry the power grid, fed at a flip-chip bump pitch on the M9 straps. The static IR limit of 2% on each rail is shared between the levels, because their drops add.
+The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7. M8 and M9 carry the power grid, fed at a flip-chip bump pitch on the M9 straps. The requirements give no pitch, so we take 50 um, with VDD and VSS bumps alternating along each row and column (13 by 6 bumps on the top), and each bump feeds the nearest M9 strap of its net. A different pitch only needs the feed points written again (``make bumps``).
+
+In the slice, M5 straps stand at a 2.7 um pitch and the M6 straps are 0.576 um wide at a 10.8 um pitch. Each SRAM has M5 straps of its own over its M4 supply pins, tied up to M6, because the core's straps stop at the SRAMs' halo. The static IR limit of 2% on each rail is shared between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +471,8 @@ ECO margin
 ~~~~~~~~~~
 
 The 1.20 GHz revision may touch 4% of each level's standard cells: about 1,320 in the slice and 1,240 at the top. The hub's bus bits (640 inbound and 620 push) outnumber the top's budget, so a shortfall spread across the hub could not be repaired. The hub's paths therefore close at 1.15 GHz with a margin that carries them to 1.20 GHz unchanged. A register-to-register path has T x 0.97 for its logic, 843.4 ps at 1.15 GHz and 808.3 ps at 1.20 GHz, so every hub path needs at least 35 ps of slack in the base revision. The base revision also holds SLVT well under its 35% limit, which leaves the ECO Vt headroom.
+
+The base revision's own last misses are repaired by a closing round on the routed database of each level (the flow's ``eco`` stage with ``flow/closing/round.tcl``): setup, hold and slew are repaired on the extracted parasitics with a 5 ps margin, and only the nets whose pins or cells changed are routed again. Sign-off and the hand-off views take that stage's database.
 
 Verification
 ------------

@@ -61,7 +61,15 @@ proc flow::save {} {
     hook save
     write_db $out/$stage.odb
     write_def $out/$stage.def
-    write_verilog $out/$stage.v
+
+    # The netlist leaves out fill and decap cells, which have no function.
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $out/$stage.v
 }
 
 # REPORTS
