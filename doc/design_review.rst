@@ -38,13 +38,13 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - A recall and acknowledge pair joins the claim link. The slice lets a committed push leave, invalidates the line and acknowledges. A line not held is acknowledged at once.
      - link model with a recalling home agent, ``test=recall``, slice bench ``test=recall``
-     - ``test=recall`` and slice bench pass; link model written, its result not yet recorded here
+     - ``test=recall``, slice bench and the link model pass (IWC protocol models, Results)
    * - R5
      - With a one-way class and claim limit 1, an older write parks for a way or a claim slot while younger writes of its stream take the freed way or fill the class with pushes that cannot commit before it. The link stops.
      - serious
      - A miss reserves its victim at its first decision. A later write to a set with an older parked write parks behind it. Claim slots free at the grant.
      - pipeline model (two pending entries, one-way class, claim limit 1), ``test=oneway``, slice bench ``test=narrow``
-     - both runs pass; pipeline model written, its result not yet recorded here
+     - both runs and the pipeline model pass (IWC protocol models, Results)
    * - R6
      - After a mesh reset alone the credits came back after the tag clear but before the mesh copy of the ring registers was reloaded, so the first writes used default masks, limits and classes.
      - serious
@@ -68,7 +68,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The broadcast and the push mux are chains along the hub, so each bit crosses a cut once in each direction (about 1,700 nets). The hub is planned at 70 um.
      - top trial floorplan and global route with slice abstracts, overflow and congestion map in the run records
-     - the trial route at a 70 um hub overflowed (6,136 horizontal overflows in the hub); the hub is widened to 75.6 um and not yet routed again
+     - the routed top with a 70.2 um hub and its registers in bands: global route left 2,934 gcell edges over the adjusted capacity, all with free tracks; detailed routing ended with router markers (run records, Top routing)
    * - M1
      - One input register per slice with registered back-pressure gives a 4-cycle refill loop, and in-order dispatch stalls on two writes in a row to one slice (88.9% on random traffic).
      - minor
@@ -92,7 +92,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - The merge write lands before the push read of its line (see S2).
      - ``test=random`` (partial and same-line writes), slice bench ``test=sameline``, pipeline model
-     - both runs pass; pipeline model written, its result not yet recorded here
+     - both runs and the pipeline model pass (IWC protocol models, Results)
    * - M5
      - The claim table had no class, so claim counts for each class could leak after a map change.
      - minor
@@ -146,13 +146,13 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - Hub paths close at 1.15 GHz with at least 35 ps of slack.
      - placed and routed top timing at the slow corner
-     - fails at placement: the top's setup WNS is -0.104 ns (run records, Top placement); routing not run
+     - fails: the routed top misses setup by far (run records, Top routing)
    * - S1
      - Caches A and B own X and Y. A's stream writes Y then X, and B's writes X then Y. Each Y or X miss waits for a claim, the hit behind it is ready but cannot commit, and the home agent recalls X from A and Y from B. If a recall waits for the pending push, both stacks hang.
      - serious
      - A recall of a line whose write is ready but not committed withdraws the ready report. The line keeps that write's bytes, loses ownership and is acknowledged, and the write claims again and pushes only its own enables.
      - ``test=recall`` (withdraw while an older claim of the stream is held, and withdraw racing the commit), slice bench ``test=withdraw``, link model
-     - ``test=recall``, ``test=slices`` and slice bench ``test=withdraw`` pass; the two-cache case runs only in the link model, whose result is not yet recorded here
+     - ``test=recall``, ``test=slices``, slice bench ``test=withdraw`` and the two-cache link model pass (IWC protocol models, Results)
    * - S2
      - One slice takes full-line hits every pair, so push reads fill every read cycle. A partial hit can then read its old data in no read cycle before its own push, which reads the unmerged line and pushes stale bytes with ``wu_be`` all ones.
      - serious
@@ -164,7 +164,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - A write never passes an older parked write of its set, whatever that write's cause, until the older one's replay has been decided.
      - ``test=oneway`` (the case at 24 offsets, then random traffic in one set), slice bench ``test=narrow``, pipeline model
-     - both runs pass; pipeline model written, its result not yet recorded here
+     - both runs and the pipeline model pass (IWC protocol models, Results)
    * - S4
      - Every sender starts with no credit after reset, but the block has no recall credit output. A home agent built to that rule never sends a recall, and one that expects four acknowledges sees acknowledges for recalls it never sent.
      - serious

@@ -78,3 +78,39 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 240,174 die
      - 59,238
      - Top placement
+   * - slice sign-off 3
+     - iwc_slice
+     - aac2e40
+     - closing round, GDS, sign-off
+     - +0.004
+     - 0.000
+     - +0.012
+     - none
+     - 0
+     - 20,765 die
+     - 36,241
+     - Slice clock tree, routing and sign-off
+   * - top run 2
+     - iwc
+     - aac2e40 without the bands of the wide paths
+     - route (stopped)
+     - -0.471 (tree)
+     - -1,143
+     - not read
+     - incremental route did not converge
+     - not reached
+     - 235,408 die
+     - 61,627 placed
+     - Top routing
+   * - top run 4
+     - iwc
+     - ec30001
+     - detailed route (stopped after 22 iterations)
+     - -0.423 (tree)
+     - -992.6
+     - -0.007
+     - 2,934 edges over the adjusted capacity, all with free tracks
+     - 692 markers
+     - 235,408 die
+     - 63,230 placed, 75,188 after the tree
+     - Top routing

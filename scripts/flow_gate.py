@@ -28,7 +28,15 @@ def main():
 
     keys = pending_keys(args.pending)
     failed = 0
-    for stage, level in [(stage, level) for stage in (args.stage or ["place"]) for level in args.levels]:
+    # A level may name its own stage as LEVEL:STAGE; plain levels take each --stage.
+    pairs = []
+    for item in args.levels:
+        if ":" in item:
+            level, stage = item.split(":", 1)
+            pairs.append((stage, level))
+        else:
+            pairs.extend((stage, item) for stage in (args.stage or ["place"]))
+    for stage, level in pairs:
         metrics = pathlib.Path(args.build, level, "reports", f"{stage}.metrics")
         if not metrics.exists():
             print(f"FAIL  flow/{level}: no metrics file {metrics}")
