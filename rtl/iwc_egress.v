@@ -122,25 +122,36 @@ module iwc_egress (
       push_valid_q <= push_valid;
   end
 
+  // Each capture register has one clock gate for each eighth of the data; the
+  // fields above the byte enables ride with the fifth.
   genvar source;
+  genvar part;
   generate
     for (source = 0; source < 8; source = source + 1) begin : capture
-      wire             capture_clk;
+      wire [7:0]       capture_clk;
+      wire [WIDTH-1:0] incoming = {push_poison[source],
+                                   push_class[2 * source +: 2],
+                                   push_line[40 * source +: 40],
+                                   push_be[64 * source +: 64],
+                                   push_data[512 * source +: 512]};
       reg  [WIDTH-1:0] captured;
 
-      iwc_clock_gate u_gate (
-        .CLK  (clk),
-        .ENA  (push_valid[source] | ~rst_n),
-        .SE   (scan_en),
-        .GCLK (capture_clk)
-      );
+      for (part = 0; part < 8; part = part + 1) begin : lane
+        iwc_clock_gate u_gate (
+          .CLK  (clk),
+          .ENA  (push_valid[source] | ~rst_n),
+          .SE   (scan_en),
+          .GCLK (capture_clk[part])
+        );
 
-      always @(posedge capture_clk) begin
-        captured <= {push_poison[source],
-                     push_class[2 * source +: 2],
-                     push_line[40 * source +: 40],
-                     push_be[64 * source +: 64],
-                     push_data[512 * source +: 512]};
+        always @(posedge capture_clk[part]) begin
+          captured[64 * part +: 64]     <= incoming[64 * part +: 64];
+          captured[512 + 8 * part +: 8] <= incoming[512 + 8 * part +: 8];
+        end
+      end
+
+      always @(posedge capture_clk[4]) begin
+        captured[WIDTH-1:576] <= incoming[WIDTH-1:576];
       end
 
       assign gated[source] = {WIDTH{push_valid_q[source]}} & captured;

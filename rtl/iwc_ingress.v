@@ -106,8 +106,12 @@ module iwc_ingress (
 
   assign head_chain[0] = {WIDTH{1'b0}};
 
-  // The tail entry is written even when the write bypasses the FIFO, because
-  // the tail only moves on a real push
+  // The tail entry is written on every accepted transfer that finds room, markers
+  // included, because the tail only moves on a real push. This keeps the OR of the
+  // byte enables off the gate enables.
+  wire full = ~empty & (count == DEPTH);
+  wire fill = accept & ~full;
+
   // Each entry has one clock gate for each eighth of the data, so that a gated
   // clock stays within its byte lanes of the hub; the fields above the byte
   // enables ride with the fifth, beside the control pins.
@@ -116,7 +120,7 @@ module iwc_ingress (
   generate
     for (slot_index = 0; slot_index < DEPTH; slot_index = slot_index + 1) begin : fifo
       wire [7:0]       entry_clk;
-      wire             entry_enable = (write_in & tail[slot_index]) | ~rst_n;
+      wire             entry_enable = (fill & tail[slot_index]) | ~rst_n;
       reg  [WIDTH-1:0] entry;
 
       for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : part
@@ -167,27 +171,51 @@ module iwc_ingress (
   // because a single copy missed setup at the far slices by 80 ps at placement.
   // The data is loaded whether or not a slot is free; wr_valid alone says
   // that it was sent, which keeps the slot check off the wide select
-  wire             dispatch_clk;
-  wire [WIDTH-4:0] next_entry = empty ? in_entry[WIDTH-4:0] : head_entry[WIDTH-4:0];
+  // Each copy has one clock gate for each eighth of the data, as the FIFO has; the
+  // fields above the byte enables ride with the fifth.
+  wire [WIDTH-4:0] next_entry      = empty ? in_entry[WIDTH-4:0] : head_entry[WIDTH-4:0];
+  wire             dispatch_enable = in_valid | ~empty | ~rst_n;
+  wire [7:0]       west_clk;
+  wire [7:0]       east_clk;
 
-  iwc_clock_gate u_dispatch_gate (
-    .CLK  (clk),
-    .ENA  (in_valid | ~empty | ~rst_n),
-    .SE   (scan_en),
-    .GCLK (dispatch_clk)
-  );
+  generate
+    for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : dispatch
+      iwc_clock_gate u_west_gate (
+        .CLK  (clk),
+        .ENA  (dispatch_enable),
+        .SE   (scan_en),
+        .GCLK (west_clk[part_index])
+      );
 
-  always @(posedge dispatch_clk) begin
+      iwc_clock_gate u_east_gate (
+        .CLK  (clk),
+        .ENA  (dispatch_enable),
+        .SE   (scan_en),
+        .GCLK (east_clk[part_index])
+      );
+
+      always @(posedge west_clk[part_index]) begin
+        wr_data[64 * part_index +: 64] <= next_entry[64 * part_index +: 64];
+        wr_be[8 * part_index +: 8]     <= next_entry[512 + 8 * part_index +: 8];
+      end
+
+      always @(posedge east_clk[part_index]) begin
+        wr_data_east[64 * part_index +: 64] <= next_entry[64 * part_index +: 64];
+        wr_be_east[8 * part_index +: 8]     <= next_entry[512 + 8 * part_index +: 8];
+      end
+    end
+  endgenerate
+
+  always @(posedge west_clk[4]) begin
     wr_tag   <= next_entry[WIDTH-4 -: 4];
     wr_class <= next_entry[WIDTH-8 -: 2];
     wr_line  <= next_entry[WIDTH-10 -: 40];
-    wr_be    <= next_entry[575:512];
-    wr_data  <= next_entry[511:0];
+  end
+
+  always @(posedge east_clk[4]) begin
     wr_tag_east   <= next_entry[WIDTH-4 -: 4];
     wr_class_east <= next_entry[WIDTH-8 -: 2];
     wr_line_east  <= next_entry[WIDTH-10 -: 40];
-    wr_be_east    <= next_entry[575:512];
-    wr_data_east  <= next_entry[511:0];
   end
 
   always @(posedge clk) begin
