@@ -94,7 +94,12 @@ foreach line [split [read_text $out/$name.annotation.txt] \n] {
         incr unchecked
         continue
     }
-    with_output_to_variable text [list report_net $pin]
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+        incr unloaded
+        continue
+    }
+    with_output_to_variable text [list report_net [get_full_name $net]]
     if {[regexp {Number of loads: 0\M} $text]} {
         incr unloaded
     } else {
