@@ -25,10 +25,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core's M5 straps stop at the SRAMs, so each SRAM gets straps of its own across its M4
 # supply pins, tied up to the M6 straps. Without them the tag SRAMs, fed only at their
 # edges, showed the slice's worst drop (about 3%).
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo {0.5 0.5 0.5 0.5}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# TAG SRAMS
+# The tag straps are 0.216 um wide, so that the kit's bar via (M5_M4widePWR0p864) lands on each
+# M4 rail. The two single cuts under a 0.12 um strap held two thirds of the tag SRAMs' drop,
+# because each tag SRAM draws its current through the few rails beside its one M6 strap.
+# The 2.592 um pitch keeps all three pairs 0.19 um inside the SRAM, clear of its pin edge.
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells {fakeram_32x46} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid tag -layer M5 -width 0.216 -spacing 0.072 -pitch 2.592 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
