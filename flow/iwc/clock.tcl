@@ -13,9 +13,28 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
 scan::restitch $scan_chains
 
 # REPAIR
+# Port budgets count from the tree's mean arrival, so the constraints are read again. The
+# delay cells are free for hold repair alone: setup and slew repair had put them on the long
+# hub paths as plain buffers, at about 100 ps each.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
 flow::free_delay_cells
-set hold_margin 5
-flow::after_tree $hold_margin
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_design
+repair_timing -setup
+
+# SCAN ENABLE
+# The functional constraints hold scan_en at 0, which hides its tree from slew repair; after
+# hold repair its nets reached 2.6 ns at 237 scan flops. It is repaired with the case lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement
 
 flow::report
 flow::save

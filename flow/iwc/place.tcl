@@ -159,7 +159,17 @@ fix_in_band [concat $west $east] [band_rows $middle 8]
 puts "PLACE: [llength $fixed] hub registers placed in bands"
 
 # GLOBAL PLACEMENT
+# CHANNEL MOUTH
+# The control pins come up the middle channel on M7 and turn into the hub above it, beside the
+# slices' corner pins. The router left over 400 markers there with the port registers packed
+# at the mouth (route run 5), so global placement holds cells to a low density over it. The
+# blockage is taken away before legalization, which would count the end caps under it.
+set mouth_west [expr {[lindex [[$block findInst u_slice5] getLocation] 0] / double($unit) + $slice_width - 10.0}]
+set mouth_east [expr {[lindex [[$block findInst u_slice6] getLocation] 0] / double($unit) + 10.0}]
+set mouth [create_blockage -region [list $mouth_west $hub_bottom $mouth_east [expr {$hub_bottom + 14.0}]] -max_density 40]
+
 place_cells
+odb::dbBlockage_destroy $mouth
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
@@ -167,6 +177,15 @@ scan::stitch $scan_chains
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
+
+# Repair after the tree had taken out 33 of the scan outputs' buffers, leaving each port on the
+# scan enable's AND gate, so the output buffers are kept.
+foreach port [all_outputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
