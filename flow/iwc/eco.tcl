@@ -16,7 +16,52 @@ foreach name $touched {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $flow::out/reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# A round that touches a quarter of the nets or more is routed afresh from new global routes:
+# the top's first round touched 57,663 nets, and routed in place it still held 6,759 markers
+# after two rounds on them, where a fresh route of the whole top had ended with none.
+set signal_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} { incr signal_nets }
+}
+if {[llength $touched] >= $signal_nets / 4} {
+    puts "ECO: $signal_nets nets routed afresh"
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -guide_file $flow::out/eco.guide -congestion_report_file $flow::out/reports/eco.congestion.rpt
+}
+
+# As in routing, the router runs three iterations, and the nets at its last markers are routed
+# again. Without the limit the round's route still held 3,835 markers after 14 iterations.
+set report $flow::out/reports/eco.drc.rpt
+detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
+
+proc marker_nets {report} {
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {srcs:(.*)} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend nets $name }
+        }
+    }
+    close $handle
+    lsort -unique $nets
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [marker_nets $report]
+    if {![llength $nets]} break
+    puts "ECO: round $round routes [llength $nets] nets again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
+}
 
 flow::fill
 flow::save
