@@ -10,12 +10,12 @@ all: handoff
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each and the project's own checks.
 # Each run empties its own folder.
-signoff: iwc_slice-gds $(BUILD)/iwc/final.gds
+signoff: iwc_slice-gds iwc-gds
 	@status=0; \
 	signoff run signoff/iwc_slice.toml --out $(BUILD)/signoff/iwc_slice || status=1; \
 	signoff run signoff/iwc.toml --out $(BUILD)/signoff/iwc || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing scan-flush-iwc_slice scan-flush-iwc xcheck-netlist equiv \
-	    DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/final.v || status=1; \
+	    DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/eco.v || status=1; \
 	exit $$status
 
 include tools/tools.mk

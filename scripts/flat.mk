@@ -6,8 +6,7 @@ FLAT_DIR ?= $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_STAGE ?= eco
-# The top has not run its closing round yet, so its final stage is timed.
-FLAT_TOP_STAGE ?= final
+FLAT_TOP_STAGE ?= eco
 FLAT_TOP_NETLIST ?= $(BUILD)/iwc/$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF ?= $(BUILD)/iwc/$(FLAT_TOP_STAGE).spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/iwc_slice/$(FLAT_STAGE).v
