@@ -9,11 +9,35 @@ options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.
 for path in gds.split():
     library.read(path, options)
 
+# A macro without an ORIGIN statement has its origin at 0 0 by the LEF rules, but the reader
+# then mirrors a flipped instance (FS) about its placement point, which put the south row of
+# slices below the die. Such LEFs are read from a copy that states the origin.
+import os
+import re
+import tempfile
+
+copies = tempfile.mkdtemp(prefix="gds_lef_")
+lef_paths = []
+for path in lefs.split():
+    text = open(path).read()
+    macros = re.split(r"(?=\n\s*MACRO\s)", text)
+    out = []
+    for part in macros:
+        header = re.match(r"\n\s*MACRO\s+(\S+)", part)
+        if header and not re.search(r"\n\s*ORIGIN\s", part.split("\n  PIN", 1)[0]):
+            part = re.sub(r"(\n\s*MACRO\s+\S+[^\n]*)", r"\1\n  ORIGIN 0 0 ;", part, count=1)
+        out.append(part)
+    fixed = "".join(out)
+    if fixed != text:
+        path = os.path.join(copies, os.path.basename(path))
+        open(path, "w").write(fixed)
+    lef_paths.append(path)
+
 technology = pya.Technology()
 technology.load(tech)
 reader = technology.load_layout_options
 config = reader.lefdef_config
-config.lef_files = lefs.split()
+config.lef_files = lef_paths
 config.read_lef_with_def = False
 config.macro_layouts = [library]
 # Take every macro's geometry from the cell layouts; a macro without one (the SRAM models)
