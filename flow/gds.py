@@ -21,13 +21,12 @@ lef_paths = []
 for path in lefs.split():
     text = open(path).read()
     macros = re.split(r"(?=\n\s*MACRO\s)", text)
-    out = []
+    parts = []
     for part in macros:
-        header = re.match(r"\n\s*MACRO\s+(\S+)", part)
-        if header and not re.search(r"\n\s*ORIGIN\s", part.split("\n  PIN", 1)[0]):
+        if re.match(r"\n\s*MACRO\s", part) and not re.search(r"\n\s*ORIGIN\s", part.split("\n  PIN", 1)[0]):
             part = re.sub(r"(\n\s*MACRO\s+\S+[^\n]*)", r"\1\n  ORIGIN 0 0 ;", part, count=1)
-        out.append(part)
-    fixed = "".join(out)
+        parts.append(part)
+    fixed = "".join(parts)
     if fixed != text:
         path = os.path.join(copies, os.path.basename(path))
         open(path, "w").write(fixed)
