@@ -178,8 +178,17 @@ scan::stitch $scan_chains
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
 
-# Repair after the tree had taken out 33 of the scan outputs' buffers, leaving each port on the
-# scan enable's AND gate, so the output buffers are kept.
+# The slices' scan outputs leave through the scan enable's AND gates, whose outputs are
+# constant under the functional case, so buffer_ports passes them by; they get a buffer here.
+# Every output buffer is then kept, since repair after the tree had taken some out.
+foreach port [all_outputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer
+        }
+    }
+}
 foreach port [all_outputs] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach iterm [$net getITerms] {

@@ -41,5 +41,8 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
 }
 
+# The stage's figures come from the global routes, as the routed wires are extracted only in
+# the final stage.
+estimate_parasitics -global_routing
 flow::report
 flow::save
