@@ -31,21 +31,21 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# Each step is run and counted; the last line gives the totals. The top stops after its clock
-# tree: its detailed routing has not converged yet (runs/, Top routing).
+# Each step is run and counted; the last line gives the totals. Both levels run through
+# detailed routing, the slice through its closing round.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := lock function flow early_slice early_top floorplan slvt cases flow_gate scan xcheck dft_cases equiv equiv_cases
 
 ci_lock        = signoff lock
 ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-ci_flow        = $(MAKE) --no-print-directory iwc_slice-eco iwc-clock THREADS=8
+ci_flow        = $(MAKE) --no-print-directory iwc_slice-eco iwc-route THREADS=8
 ci_early_slice = signoff run signoff/iwc_slice.toml --early $(BUILD)/iwc_slice/place.def --out $(CI_DIR)/early_slice
 ci_early_top   = signoff run signoff/iwc.toml --early $(BUILD)/iwc/place.def --out $(CI_DIR)/early_top
 ci_floorplan   = $(MAKE) --no-print-directory check-floorplan
 ci_slvt        = $(MAKE) --no-print-directory check-slvt
 ci_cases       = $(MAKE) --no-print-directory check-cases
-ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice:place iwc:place iwc_slice:eco iwc:clock
-ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/clock.v
+ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice:place iwc:place iwc_slice:eco iwc:route
+ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/route.v
 ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist DFT_STAGE=eco
 ci_dft_cases   = $(MAKE) --no-print-directory dft-cases
 ci_equiv       = $(MAKE) --no-print-directory equiv
