@@ -68,7 +68,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The broadcast and the push mux are chains along the hub, so each bit crosses a cut once in each direction (about 1,700 nets). The hub is planned at 70 um.
      - top trial floorplan and global route with slice abstracts, overflow and congestion map in the run records
-     - the routed top with a 70.2 um hub and its registers in bands: global route left 2,934 gcell edges over the adjusted capacity, all with free tracks; detailed routing ended with router markers (run records, Top routing)
+     - passes: the top with a 70.2 um hub routes with no router marker at the route stage and after its closing round (run records, Top routing, runs 7 to 11)
    * - M1
      - One input register per slice with registered back-pressure gives a 4-cycle refill loop, and in-order dispatch stalls on two writes in a row to one slice (88.9% on random traffic).
      - minor
@@ -146,7 +146,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - Hub paths close at 1.15 GHz with at least 35 ps of slack.
      - placed and routed top timing at the slow corner
-     - fails: the routed top misses setup by far (run records, Top routing)
+     - fails: the routed top misses setup by about 0.3 ns at sign-off, on the head select to the far dispatch copy and on the push chain (run records, Top routing)
    * - S1
      - Caches A and B own X and Y. A's stream writes Y then X, and B's writes X then Y. Each Y or X miss waits for a claim, the hit behind it is ready but cannot commit, and the home agent recalls X from A and Y from B. If a recall waits for the pending push, both stacks hang.
      - serious

@@ -220,7 +220,7 @@ Clock trees
 
 The slice's tree is built by the router with a skew bound of 10 ps. The SRAM clock pins come off the clock before the tree is built, since the tree builder would give them a tree of their own that runs well ahead of the flops. After the tree each SRAM gets a BUFx12f beside its clock pin, fed from two tree levels above the leaf of the nearest flop, so that the SRAM is clocked with the flops around it or slightly ahead of them. An SRAM input needs 50 ps of hold, and a leaf net that carried the SRAM's 25 fF pin across the slice had clocked it 184 ps late.
 
-The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view (251 to 342 ps at the slow corner), so that a path across the slice boundary sees the two ends clocked together. Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's tree is not yet balanced (see the run records).
+The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view (251 to 342 ps at the slow corner), so that a path across the slice boundary sees the two ends clocked together. Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
 
 The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls, and the crossings need nothing more, so both minimum lengths carry margin. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
 

@@ -114,3 +114,75 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 63,230 placed, 75,188 after the tree
      - Top routing
+   * - top run 6
+     - iwc
+     - de7ca87 with the routing changes of 6378193
+     - final (closing round stopped)
+     - -0.079 (sign-off, slack only)
+     - not read
+     - -0.037
+     - none
+     - 14 markers, then 0
+     - 235,408 die
+     - 62,933 placed, 76,092 routed
+     - Top routing
+   * - slice sign-off 4
+     - iwc_slice
+     - 2806cdd
+     - closing round, GDS, sign-off
+     - +0.013
+     - 0.000
+     - +0.014
+     - none
+     - 0
+     - 20,765 die
+     - 35,262
+     - Slice clock tree, routing and sign-off
+   * - top run 7, sign-off
+     - iwc
+     - 8c1c2ab
+     - closing round, GDS, sign-off
+     - -0.310 (sign-off)
+     - -27.5 (sign-off)
+     - -0.037 (slow), -0.004 (fast)
+     - none
+     - 0
+     - 235,408 die
+     - 58,237 placed, 87,324 routed
+     - Top routing
+   * - top run 10
+     - iwc
+     - 36c328d with the hub's M5 straps at 2.7 um
+     - closing round (stopped)
+     - -0.375 (final stage, flow)
+     - -116.8
+     - not read
+     - none
+     - 0 at the route stage; over 23,000 in the round's fresh route
+     - 235,408 die
+     - 59,541 placed, 67,986 routed
+     - Top routing
+   * - slice sign-off 5
+     - iwc_slice
+     - b9f4d01
+     - closing round, GDS, sign-off
+     - +0.012
+     - 0.000
+     - +0.014
+     - none
+     - 0
+     - 20,765 die
+     - 35,262
+     - Slice clock tree, routing and sign-off
+   * - top run 11, sign-off without drc
+     - iwc
+     - b9f4d01
+     - closing round, GDS, sign-off
+     - -0.293 (sign-off)
+     - -37.4 (sign-off)
+     - -0.003 (one path)
+     - none
+     - 0
+     - 235,408 die
+     - 59,793 placed, 87,666 routed
+     - Top routing

@@ -1,7 +1,7 @@
 Slice clock tree, routing and sign-off
 ======================================
 
-The slice (PENDING_ENTRIES = 8) was taken from placement through the clock tree, routing, the final stage and the closing round, and ``signoff run signoff/iwc_slice.toml`` was run three times on it. Each run's failures were read and their causes fixed before the next.
+The slice (PENDING_ENTRIES = 8) was taken from placement through the clock tree, routing, the final stage and the closing round, and ``signoff run signoff/iwc_slice.toml`` was run six times on it. Each run's failures were read and their causes fixed before the next.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,48 @@ Sign-off 3
     SIGNOFF FAIL iwc_slice (not signed off): 27 passed; failed: ir, record
 
 Figures: setup slack +0.004 ns, hold slack +0.012 ns, power 66.4 mW, die 20,765 um2, cell area 6,284 um2, wire 347,520 um. The eight worst nodes are the eight tag SRAMs (6.2 to 7.0 mV); the worst standard cell drops 2.3 mV (0.33%) and the data SRAMs 1.0 mV. The tag SRAMs' drop has not been traced further: the analysis reports their current at one node on M1, and it is not known whether that node or the macro grid over their M4 pins carries the drop. ``record`` waits for a run whose figures have settled.
+
+Tag SRAM grid
+-------------
+
+The drop of sign-off 3 was traced in the analysis's own segment currents (``ir/VDD.current.csv``). Each tag SRAM draws 5.3 mA, attached at its M4 rails, and most of it enters the rails beside the one M6 strap that crosses the SRAM. Two vias carried the whole 6.98 mV::
+
+    M5,52.3320,67.8240,M6,52.6000,68.0520,1.510e-03    V5, 8 cuts: 2.23 mV
+    M4,52.1800,67.8240,M5,52.3320,67.8240,8.054e-04    V4, 2 cuts: 4.75 mV
+
+The tag SRAMs now have a macro grid of their own, with M5 straps 0.216 um wide at a pitch of 2.592 um. That width takes the kit's bar via on each rail (16 cuts in place of 2), and that pitch keeps all three strap pairs inside the SRAM, clear of its pin edge.
+
+Sign-off 4
+----------
+
+On the new grid (commit 2806cdd), 27 checks pass, ir among them::
+
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.453 % (at most 0.8), 3.17 mV at g_tag[3].u_tag.u_ram (52.18, 42.384)
+            drop/VSS: 0.431 % (at most 0.8), 3.02 mV at g_tag[2].u_tag.u_ram (52.18, 54.144)
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst rebuffer376/A 0.3279 ns (at most 0.32), rebuffer372/A 0.3278 ns (at most 0.32)
+    SIGNOFF FAIL iwc_slice (not signed off): 27 passed; failed: electrical; open: record
+
+Figures: setup slack +0.013 ns, hold slack +0.014 ns, power 66.4 mW, 35,262 placed cells, wire 349,892 um. The ten pins are buffers of the scan enable's tree. The functional constraints hold ``scan_en`` at 0, so the flow's timer saw 0.070 ns there and slew repair passed them by. The closing round now repairs the test controls' trees with the case lifted.
+
+Sign-off 5
+----------
+
+With the test controls' trees repaired in the closing round (the layout of the top's run 10), every check but the record passes::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL slice3 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This run read the build through a copy of the configuration named ``slice3``, so that the top's sign-off could go on reading the older build, and the record check found no row under that name. Under ``signoff/iwc_slice.toml`` the record is on the pending list. Figures: setup slack +0.012 ns, hold slack +0.014 ns, power 66.4 mW, static drop 0.453% (3.17 mV), 35,262 placed cells, 7.7% SLVT, wire 349,890 um.
+
+Sign-off 6
+----------
+
+The same layout under ``signoff/iwc_slice.toml``, into build/signoff as ``make signoff`` runs it (commit b9f4d01)::
+
+    SIGNOFF OPEN iwc_slice (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record waits for the top's figures to settle, since a change at the top can still call for new slice views.

@@ -1,7 +1,7 @@
 Top routing
 ===========
 
-The top was taken through the clock tree and into routing on the views of the slice's closing round, with the hub at 70.2 um. Four runs decided the present flow; none reached the final stage.
+The top was taken through the clock tree and into routing on the views of the slice's closing round, with the hub at 70.2 um. Runs 1 to 4 stopped in routing; runs 6 to 11 reached the routed top, and runs 7, 8 and 11 its closing round and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -94,4 +94,154 @@ Figures of run 4 (slow corner; the fast corner where stated):
 
 The SLVT share after the tree (42.1%) is over the 35% limit: repair sized the hold and setup fixes in SLVT. The floorplan check and the SLVT check still read the placed design.
 
-CI therefore takes the top only through its clock tree, and the pending list carries the placed and post-tree figures.
+
+Runs 5 to 11
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed cells, WNS
+     - after the tree
+     - routed
+     - closing round
+   * - 5
+     - delay cells for hold repair only; router ended after 10 iterations
+     - 63,230, -0.135 ns
+     - 78,912, -0.392 ns
+     - 608 markers
+     - not run
+   * - 6
+     - clock gates for each eighth of the dispatch and capture registers (RTL); FIFO gates off the byte-enable OR (RTL); low density over the middle channel's mouth; router ended after 3 iterations, then the nets at its markers routed again
+     - 62,933, -0.198 ns
+     - 76,092, -0.444 ns
+     - 14 markers, then 0; final stage -1.09 ns by the flow, -0.079 ns at sign-off (slack only)
+     - stopped: 57,663 nets touched, 3,835 markers after 14 iterations
+   * - 7
+     - the router's sign-off aim off at the top
+     - 58,237, met
+     - 64,922, -0.013 ns
+     - 0 markers; final stage -0.212 ns
+     - 87,324 cells, 0 markers, -0.313 ns; full sign-off (below)
+   * - 8
+     - scan enable trees repaired with the functional case lifted, in both levels' closing rounds (new slice views)
+     - not read
+     - -0.004 ns
+     - 0 markers; final stage -0.354 ns
+     - 88,518 cells, 0 markers, -0.311 ns, hold met
+   * - 9
+     - M5 straps of the hub at 2.7 um
+     - met
+     - 66,524, -0.069 ns
+     - stopped for run 10
+     - not run
+   * - 10
+     - as run 9, with a buffer on each slice scan output
+     - 59,541, met
+     - 67,986, met
+     - 0 markers, -0.533 ns; final stage -0.375 ns
+     - stopped: the fresh route of 57,292 touched nets held 23,497 markers after two rounds on them
+   * - 11
+     - the hub's M5 straps back at 10.8 um, with the scan output buffers of run 10
+     - 59,793, met, 19.9% SLVT
+     - 67,031, -0.002 ns
+     - 0 markers, -0.360 ns; final stage -0.265 ns
+     - 87,666 cells, 0 markers, -0.298 ns, hold -0.002 ns; sign-off (below)
+
+Slack figures are the flow's own at the slow corner, from placement estimates at the placement and tree stages, from global routes at the route stage and from extracted wires after it.
+
+The router's aim
+~~~~~~~~~~~~~~~~
+
+Run 6 was the first top to reach extracted wires. The flow read -1.09 ns of setup slack on its final stage, and its closing round added 9,686 setup buffers and 16,000 hold buffers to it. Sign-off of the same layout (``--only slack,clocks,electrical``) read -0.079 ns, flat timing -0.122 ns, and the router's timer with its sign-off aim switched off -0.108 ns::
+
+    EXP aim: setup -1091.9 hold slow -116.4 hold fast -77.4
+    EXP off: setup -108.3  hold slow -59.6  hold fast -44.8
+
+The aim had been calibrated on the slice, where it reads within 13 ps of sign-off, and it stays there. The top goes without it from run 7 on. Its placement then met the clock with 15% SLVT, where run 6 had placed at -0.198 ns, and the cells after the tree fell from 76,092 to 64,922 (SLVT from 46% to 20%).
+
+Routing
+~~~~~~~
+
+Ended after three iterations, the router clears the markers that it has left: run 6 went from 1,129 markers after the third iteration to 14, and after ten iterations (run 5) from 1,903 to 608. The nets at the markers that remain are then routed again, which cleared run 6's 14 in one round. The markers of runs 5 and 6 lay at the mouth of the middle channel, where the control pins come up on M7 and turn into the hub beside the slices' corner pins (``more nets than tracks`` at 337, 141 um). Global placement now holds cells to 40% density over it, and every later top routed with no marker.
+
+A closing round that touches a quarter of the nets or more is routed afresh from new global routes. Run 7's round touched 57,663 of 94,778 nets and routed with no marker. Its repairs were made on the old routes, and the new ones cost slack: -0.212 ns before the round, -0.313 ns after it, with TNS from -63 to -28 ns.
+
+Hold
+~~~~
+
+After the tree the top's registers arrive between 577 and 874 ps (run 7), since the tree balances them against the slice's own insertion delay. Hold repair added 6,400 buffers after the tree and 8,349 in the closing round. Run 8's closing round ends with hold met in the flow.
+
+Sign-off of the top, run 7
+--------------------------
+
+``signoff run signoff/iwc.toml`` on the closing round of run 7 (commit 8c1c2ab's flow, before the slice's scan enable repair)::
+
+    FAIL  crossings    5 of 6 items passed
+            fail unlisted/func: 169 crossings with no [[crossing]] entry: u_ring.u_image.filled (ring_clk) to u_ring.u_image.need (clk), ...
+    FAIL  lvs          1 of 3 items passed
+            fail gds/cells: 8 cells differ between the GDS and the database: u_slice4 (iwc_slice) is not at its place in the GDS, ...
+    FAIL  electrical   3 of 13 items passed
+            fail slew/func/SS: 205 pins over; worst rebuffer258/A 0.5744 ns (at most 0.32), u_egress.capture[6].captured[349]$_DFF_P_/SE 0.5743 ns
+            fail capacitance/shift/SS: 4 pins over; worst _36694_/Y 120.7 fF (at most 92.16)
+            fail port_buffers: 32 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    FAIL  slack        34 of 42 items passed
+            fail setup/func/SS: -0.31015 ns, u_ingress.head[4]$_DFFE_PP_/QN to u_ingress.wr_data_east[84]$_DFF_P_/D; 553 of 37948 endpoints miss
+            fail hold/func/SS: -0.037005 ns, cl_rcl_line[16] to u_egress.rcl_line_q[16]$_DFF_P_/D; 1 of 37940 endpoints miss
+            fail min_period/func/SS: -0.032079 ns, u_slice0/clk; 8 of 8 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 6.44 % (at most 1.2), 45.1 mV at rebuffer42938 (683.424, 139.05)
+            fail drop/VSS: 8.4589 % (at most 1.2), 59.2 mV at load_slew30957 (517.158, 139.86)
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.057389 ns (at most 0.043475), u_ingress.in_data[15]$_DFF_P_/CLK at 0.7879, mean 0.8453; 190 of 1363 port registers over
+    FAIL  drc          2 of 67 items passed, 3233 s
+            fail gds/cells: 8 cells differ between the GDS and the database: u_slice4 (iwc_slice) is not at its place in the GDS, ...
+            fail rule/ACTIVE.S.2A: 17190 of 'Min. horizontal spacing between ACTIVE layers ...' at (507.37, 1.69) in iwc, ...
+    FAIL  levels       0 of 1 items passed
+            fail iwc_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL iwc (not signed off): 21 passed; failed: crossings, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+Causes and fixes:
+
+- crossings: ``filled`` of the two ring crossings is read in the receiving clock without a synchronizer, as ``hold`` is, and only in the cycle that the synchronized toggle marks. It is now listed with the qualified scheme, with its reason.
+- lvs and drc: the slice's abstract has no ORIGIN statement, and the GDS merge then mirrored the south row (FS) about its placement point, 128.5 um too low. The merge now reads such a LEF from a copy that states ORIGIN 0 0, the LEF default. The drc markers listed lie in the port strip, which the misplaced south slices covered; drc has not been run again on the corrected GDS (below).
+- levels: the slice's own sign-off had been run into another folder; ``make signoff`` runs it into build/signoff first.
+- electrical: the functional case on ``scan_en`` hides its buffer tree from slew repair. The closing round of both levels now repairs it with the case lifted. The 32 scan outputs of the slice chains leave through the scan enable's AND gates, whose outputs are constant under that case, so buffer_ports left them without a buffer; placement now inserts one.
+- ir: the hub's cells are fed over M1 and M2 rails from M5 straps 10.8 um apart, and the drop grows with the square of that pitch. Run 10 put the hub's M5 straps at the slice's 2.7 um. The top still routed with no marker at its route stage, but setup there fell from -0.31 to -0.53 ns, and the closing round's fresh route, with 20,000 more cells, did not converge. Run 11 went back to 10.8 um, so the top's drop stays open; a grid between the two, or M5 straps in the hub's rows only, is the next try.
+- slack: the worst paths run from the FIFO's head pointer through the head select to the east dispatch copy, 300 um away, on chains of BUFx2 and BUFx3 repeaters of about 100 ps each. They are open.
+- min_period: the slice's timing view gives its internal worst path, 0.032 ns over the period by the router's timer, where the slice's own sign-off passes; open.
+- clocks: 190 of 1,363 port registers lie more than 5% of the period from the mean arrival; open.
+
+Sign-off of the top, run 11
+---------------------------
+
+``signoff run signoff/iwc.toml --only`` every check but drc, on the closing round of run 11 (commit b9f4d01), with the slice's sign-off 6 run beside it::
+
+    PASS  crossings, lvs, clocks, routing, power, mutants, coverage, equiv, gatesim and 15 more
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 42 pins over; worst u_ingress.fifo[9].part[4].u_gate.u_icg/SE 0.625 ns (at most 0.32)
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[4], scan_in[5], scan_in[6], scan_in[7]
+    FAIL  slack        34 of 42 items passed
+            fail setup/func/SS: -0.29285 ns, u_ingress.head[4]$_DFFE_PP_/QN to u_ingress.wr_data[487]$_DFF_P_/D; 773 of 37949 endpoints miss
+            fail hold/func/SS: -0.00344 ns, cl_rcl_line[32] to u_egress.rcl_line_q[32]$_DFF_P_/D; 1 of 37940 endpoints miss
+            fail min_period/func/SS: -0.032079 ns, u_slice0/clk; 8 of 8 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 6.7894 % (at most 1.2), 47.5 mV at rebuffer24367 (683.532, 139.59)
+            fail drop/VSS: 8.5164 % (at most 1.2), 59.6 mV at hold72578 (517.239, 139.86)
+    FAIL  levels       0 of 1 items passed
+            fail iwc_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL iwc (not signed off): 24 passed; failed: ir, slack, electrical, levels, record; not run: frozen, antenna, drc, rebuilt, faults
+
+Crossings, LVS and the port register skew now pass. The scan enable of the FIFO's clock gates still has slow nets after the closing round's repair with the case lifted, and the four scan inputs of slices 2 and 3 reach logic without a buffer; neither has been traced. The levels check did not take the slice's sign-off 6, which ran beside it on the same GDS; whether it needs that run finished first, or recorded, has not been read. drc was left out for time (run 7's took 54 minutes).
+
+Flat timing of run 11 (``make flat-timing``, both closing rounds, each slice by its own SPEF)::
+
+    flat timing func slow:  setup -0.2977 ns, 904 endpoints; hold -0.0332 ns, 4 endpoints
+                            across the slice boundary: setup -0.1311 ns, hold +0.0311 ns
+    flat timing func fast:  setup +0.1214 ns; hold -0.0161 ns, 3 endpoints
+    flat timing shift slow: hold -0.0332 ns, 4 endpoints
+    flat timing shift fast: hold -0.0161 ns, 3 endpoints
+
+Equivalence (``make equiv``) proves both closing-round netlists equal to the RTL, and the scan flush and the four-state check pass on them.
