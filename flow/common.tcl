@@ -36,7 +36,7 @@ proc flow::open {level stage {previous ""}} {
     }
 
     # Port budgets count from the tree's mean arrival once it stands.
-    set tree_built [expr {$previous in {clock route final}}]
+    set tree_built [expr {$previous in {clock route final eco1}}]
     if {$tree_built} { set ::clock_tree_built 1 }
     read_sdc $::env(SDC_FILE)
     if {$tree_built} { set_propagated_clock [all_clocks] }

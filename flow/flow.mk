@@ -104,7 +104,7 @@ ECO_ROUND ?= flow/closing/round.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
     $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(ECO_ROUND)) FORCE
-	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE))
+	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE) $(if $(filter eco,$(2)),$($(1)_ECO_PASSES)))
 endef
 
 define run_rules
@@ -121,7 +121,27 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) eco,$(eval $(call run_rules,$(level),$(stage)))))
+# The closing round runs in passes, each in a session of its own: pass N writes ecoN, and the
+# last writes eco. The top runs one pass, the slice two (flow/LEVEL/eco.tcl gives the reasons).
+iwc_ECO_PASSES := 1
+iwc_slice_ECO_PASSES := 2
+define eco_rules
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout $(1) eco"
+	@for pass in $$$$(seq 1 $($(1)_ECO_PASSES)); do \
+	    log=$(BUILD)/$(1)/logs/$$$$( [ $$$$pass = $($(1)_ECO_PASSES) ] && echo eco || echo eco$$$$pass ); \
+	    $(call level_env,$(1)) ECO_PASS=$$$$pass ECO_PASSES=$($(1)_ECO_PASSES) /usr/bin/time -f '%e s %M kB' -o $$$$log.time \
+	        $(PNR) flow/$(1)/eco.tcl > $$$$log.log 2>&1 || { tail -30 $$$$log.log; exit 1; }; \
+	    grep -h "^FLOW" $$$$log.log || true; \
+	done
+
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+.PHONY: $(1)-eco
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call run_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),pdn,floorplan))\
     $(eval $(call stage_rules,$(level),place,pdn))\

@@ -1,5 +1,16 @@
 source [file join [file dirname [info script]] .. common.tcl]
-flow::open iwc eco final
+
+# PASSES
+# The closing round runs ECO_PASSES times, each pass in a session of its own on the extraction
+# of the one before; the last writes the eco stage. Extraction drops the router's patches from
+# the session's database, so a pass never goes on after it. The top runs one pass: a second
+# round on its first touched 11,640 to 13,287 nets, and neither a fresh route of the top nor a
+# route in place converged on them (runs, Top routing, run 12 trials).
+set ::eco_pass $::env(ECO_PASS)
+set passes $::env(ECO_PASSES)
+set previous [expr {$::eco_pass == 1 ? "final" : "eco[expr {$::eco_pass - 1}]"}]
+flow::open iwc [expr {$::eco_pass == $passes ? "eco" : "eco$::eco_pass"}] $previous
+set ::eco_spef $flow::out/$previous.spef
 
 # ROUND
 # The round's script resizes, swaps, buffers or moves cells of the routed design; the nets
@@ -17,24 +28,26 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# A round that touches a quarter of the nets or more is routed afresh from new global routes:
+# A round that touches a tenth of the nets or more is routed afresh from new global routes:
 # the top's first round touched 57,663 nets, and routed in place it still held 6,759 markers
-# after two rounds on them, where a fresh route of the whole top had ended with none.
+# after two rounds on them, where a fresh route of the whole top had ended with none. A round
+# of 13,024 touched nets (13%), routed in place, still held 1,381 markers after three rounds on
+# them (runs, Top routing, run 12 trials).
 set signal_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} { incr signal_nets }
 }
-if {[llength $touched] >= $signal_nets / 4} {
+if {[llength $touched] >= $signal_nets / 10} {
     puts "ECO: $signal_nets nets routed afresh"
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -guide_file $flow::out/eco.guide -congestion_report_file $flow::out/reports/eco.congestion.rpt
+    global_route -guide_file $flow::out/$flow::stage.guide -congestion_report_file $flow::out/reports/$flow::stage.congestion.rpt
 }
 
 # As in routing, the router runs three iterations, and the nets at its last markers are routed
 # again. Without the limit the round's route still held 3,835 markers after 14 iterations.
-set report $flow::out/reports/eco.drc.rpt
+set report $flow::out/reports/$flow::stage.drc.rpt
 detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
 
 proc marker_nets {report} {
