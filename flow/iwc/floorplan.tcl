@@ -42,12 +42,17 @@ foreach inst $slices {
 
 # The channels between slices and the margins beside them stay plain: the buses cross the rows
 # on M7, and nothing is placed there. Rows in the two slice bands are removed, so that neither
-# taps nor cells can land in a channel.
+# taps nor cells can land in a channel. The bands take in the slices' halos too: rows that only
+# touched a halo were cut to short pieces in the channels and margins, whose cells hung on one
+# M5 stub and a single rail, and sign-off read the top's worst drop there (run 11: 59.6 mV at
+# the mouth of the channel between slices 6 and 7).
+set macro_halo 2.0
+set row_height 0.27
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 foreach row [[ord::get_db_block] getRows] {
     set y [expr {double([lindex [$row getOrigin] 1]) / $unit}]
     foreach row_bottom [list $south_row $north_row] {
-        if {$y >= $row_bottom - 0.01 && $y < $row_bottom + $slice_height} {
+        if {$y + $row_height > $row_bottom - $macro_halo + 0.001 && $y < $row_bottom + $slice_height + $macro_halo - 0.001} {
             odb::dbRow_destroy $row
             break
         }
@@ -90,7 +95,6 @@ if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
-set macro_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

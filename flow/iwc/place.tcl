@@ -93,7 +93,9 @@ foreach inst [$block getInsts] {
     if {$source < 4} { lappend north_targets [list $inst $x] } else { lappend south_targets [list $inst $x] }
 }
 fix_in_band $south_targets [band_rows [expr {$hub_bottom + 1.08}] 8]
-fix_in_band $north_targets [band_rows [expr {$north_row - 1.08 - 8 * $row_height}] 8]
+# The rows within the slices' halo are gone (floorplan), so the north band ends 2.16 um
+# below the north row.
+fix_in_band $north_targets [band_rows [expr {$north_row - 2.16 - 8 * $row_height}] 8]
 
 # INGRESS FIFO
 # Each byte's FIFO bits, with its enable, form a block above the byte's pins; the line, class,
@@ -193,6 +195,24 @@ foreach port [all_outputs] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    }
+}
+
+# The scan inputs of slices 1 to 7 meet the scan enable's AND gates, and buffer_ports left
+# those of slice 1 without a buffer (sign-off of run 11: scan_in[4] to scan_in[7]). Every
+# input but the clocks that still meets a cell other than a buffer gets one here.
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk ring_clk}} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set bare 0
+    foreach iterm $loads {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer
     }
 }
 estimate_parasitics -placement
