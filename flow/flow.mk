@@ -69,7 +69,7 @@ level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREA
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" MACRO_TYPICAL_LIBS="$($(1)_MACRO_TYPICAL_LIBS)" \
     SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v \
-    ECO_ROUND=$(ECO_ROUND)
+    ECO_ROUND=$(call eco_round,$(1))
 
 define level_rules
 # SYNTHESIS OF $(1)
@@ -101,9 +101,12 @@ endef
 # final database with the edits that ECO_ROUND names; the base revision's round repairs the
 # last misses of the routed design.
 ECO_ROUND ?= flow/closing/round.tcl
+# The top's round differs from the slice's in its repair of the scan enable trees only.
+iwc_ECO_ROUND ?= flow/closing/top_round.tcl
+eco_round = $(or $($(1)_ECO_ROUND),$(ECO_ROUND))
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
-    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(ECO_ROUND)) FORCE
+    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(call eco_round,$(1))) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE) $(if $(filter eco,$(2)),$($(1)_ECO_PASSES)))
 endef
 

@@ -45,10 +45,12 @@ if {[llength $touched] >= $signal_nets / 10} {
     global_route -guide_file $flow::out/$flow::stage.guide -congestion_report_file $flow::out/reports/$flow::stage.congestion.rpt
 }
 
-# As in routing, the router runs three iterations, and the nets at its last markers are routed
-# again. Without the limit the round's route still held 3,835 markers after 14 iterations.
+# The router runs up to ten iterations, and the nets at its last markers are routed again.
+# Ended after three, as the route stage is, the round's fresh routes of run 12 kept 330 to 1,600
+# markers, and rounds on the marker nets made more; with ten the same round routed clean after
+# eight. (Run 6, on an older floorplan, still held 3,835 markers after 14 iterations.)
 set report $flow::out/reports/$flow::stage.drc.rpt
-detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
+detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 10
 
 proc marker_nets {report} {
     set nets {}
