@@ -54,7 +54,7 @@ check-cases:
 .PHONY: check-floorplan check-floorplan-iwc_slice check-floorplan-iwc check-slvt check-cases
 
 # SUPPLY FEED POINTS
-# Prints the [power] sources of signoff/iwc.toml from the top's power grid.
+# Writes the [power] sources of signoff/iwc.toml from the top's power grid.
 bumps: $(BUILD)/iwc/pdn.odb
-	@python3 scripts/bumps.py $(BUILD)/iwc/pdn.def
+	@python3 scripts/bumps.py $(BUILD)/iwc/pdn.def --update signoff/iwc.toml
 .PHONY: bumps
