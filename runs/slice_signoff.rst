@@ -123,3 +123,21 @@ The same layout under ``signoff/iwc_slice.toml``, into build/signoff as ``make s
     SIGNOFF OPEN iwc_slice (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record waits for the top's figures to settle, since a change at the top can still call for new slice views.
+
+Sign-offs 7 and 8
+-----------------
+
+The slice was built again with the closing round of run 12: slew repair before setup repair, two passes, and the scan enable trees repaired with half of each limit in hand (commit 0bf5431's flow). Its final stage read -0.039 ns in the flow, the first pass -0.0185 ns and the second -0.0185 ns; 35,414 cells after the round.
+
+Sign-off 7 (``signoff run signoff/iwc_slice.toml --record``) passed every check and wrote the slice's figures to runs/signoff.csv; its record check failed only because the pending row of the record no longer had a miss under it. With the row removed, sign-off 8 (no option, into build/signoff/iwc_slice)::
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS 0.013 ns, wr_valid to u_queue.u_gate0.u_icg/ENA; hold/func/SS 0.032 ns
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.453 % (at most 0.8); drop/VSS 0.431 %
+    PASS  drc, lvs, routing, electrical, clocks, power, gatesim, mutants, record and 20 more
+    SIGNOFF PASS iwc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +0.013 ns, hold +0.014 ns, power 66.42 mW, 44,248 timed endpoints, die 20,765 um2.
+
+The slice's timing view, written by the router's timer without the sign-off aim, gives an internal minimum period of 873.7 ps (was 901.6 ps), 4.2 ps over the clock: the parity SRAM's write data from the merge registers, through two hold buffers, into an SRAM whose clock arrives 30 ps before the registers'. Sign-off's own timing of the slice passes (+0.013 ns); the top's sign-off reads the view's figure.
