@@ -39,8 +39,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The default via arrays above M6 break the kit's cut spacing, so these get a cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The default via arrays above M6 break the kit's cut spacing, so these get a cut pitch. A full
+# array from an M5 strap to an M8 strap left pads 1.6 um tall on M6, over the rule's 640 nm
+# (M6.W.2, 353 markers at run 12's sign-off); four rows of cuts keep them near 0.35 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -212,8 +212,22 @@ foreach port [all_inputs] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
     if {$bare} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+            -buffer_name port_buffer
     }
+}
+
+# Later repairs put cells back on some port nets (test_mode at run 12's sign-off), so each input
+# net that now meets buffers alone is kept as it stands.
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk ring_clk}} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered} { set_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]] }
 }
 estimate_parasitics -placement
 repair_design
