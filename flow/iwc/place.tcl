@@ -217,18 +217,6 @@ foreach port [all_inputs] {
     }
 }
 
-# Later repairs put cells back on some port nets (test_mode at run 12's sign-off), so each input
-# net that now meets buffers alone is kept as it stands.
-foreach port [all_inputs] {
-    if {[get_full_name $port] in {clk ring_clk}} continue
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-    set buffered 1
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
-    }
-    if {$buffered} { set_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]] }
-}
 estimate_parasitics -placement
 repair_design
 detailed_placement
