@@ -186,3 +186,39 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 59,793 placed, 87,666 routed
      - Top routing
+   * - slice sign-off 8
+     - iwc_slice
+     - 0bf5431
+     - closing round (two passes), GDS, sign-off: SIGNOFF PASS
+     - +0.013
+     - 0.000
+     - +0.014
+     - none
+     - 0
+     - 20,765 die
+     - 29,661 placed, 35,414 routed
+     - Slice clock tree, routing and sign-off
+   * - top run 12, sign-off
+     - iwc
+     - f6b93fe
+     - closing round, GDS, sign-off
+     - -0.091 (sign-off)
+     - -15.3 (sign-off)
+     - -0.003 (fast, 6 endpoints)
+     - none
+     - 0 router markers; drc 811 M4.W.3, 353 M6.W.2, 49 V7.M7.EN.1
+     - 235,408 die
+     - 58,864 placed, 89,101 routed
+     - Top routing
+   * - top run 13, sign-off
+     - iwc
+     - 910c719
+     - closing round, GDS, sign-off
+     - -0.240 (sign-off)
+     - -31.7 (sign-off)
+     - -0.012 (fast, 2 endpoints)
+     - none
+     - 0 router markers; drc 811 M4.W.3
+     - 235,408 die
+     - 58,300 placed, 88,422 routed
+     - Top routing

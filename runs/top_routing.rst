@@ -245,3 +245,183 @@ Flat timing of run 11 (``make flat-timing``, both closing rounds, each slice by 
     flat timing shift fast: hold -0.0161 ns, 3 endpoints
 
 Equivalence (``make equiv``) proves both closing-round netlists equal to the RTL, and the scan flush and the four-state check pass on them.
+
+Run 12 trials
+-------------
+
+Each trial ran the flow's scripts on a copy of run 11's stages, with one change.
+
+The closing round
+~~~~~~~~~~~~~~~~~
+
+``report_failing_paths`` on run 11's closing round put the worst paths' time into buffers: the head select to the west dispatch copy spent 620 ps in 14 buffers over 140 um (detour 5.3), against 47 ps for the best wire. The buffers were BUFx2 and BUFx3 repeaters named ``load_slew`` and ``max_length``, which the round's ``repair_design`` had put in after ``repair_timing`` (4,346 buffers for 1,425 long wires), so that setup repair never sized them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change, on run 11's final stage
+     - touched nets, route
+     - setup WNS / TNS (flow, slow)
+   * - A
+     - ``repair_design`` first, then setup, hold and setup repair
+     - 63,715, routed afresh, 0 markers
+     - -0.107 / -5.9 ns; hold -0.019 (slow), -0.014 ns (fast); 92,788 cells, SLVT 35.7%
+   * - B
+     - the router's own routed-timing repair in place of the round
+     - whole design routed again
+     - stopped: 141,946 shorts on M6 after the first pass
+   * - D
+     - as A, on a top placed and routed with the router's noise cures off
+     - 13,024, routed in place
+     - stopped: 1,381 markers after three rounds on the marker nets
+   * - A2
+     - a second round like A, on A's result
+     - 13,287, routed afresh
+     - stopped: markers rose again in the rounds on marker nets
+   * - A3
+     - a second round of slew, sizing and hold repair only, on A's result
+     - 11,640, routed afresh
+     - stopped: 4,396 markers after three iterations, more in the rounds after
+
+The round now repairs slew first (trial A). The top runs one round: its second rounds touched over a tenth of its nets, and no route of them converged. The slice runs two.
+
+After trial A, the worst paths were the push chain into the write-update registers (-0.107 ns, with 108 to 139 ps of skew between the gated capture registers and the write-update registers), the dispatch copies (-0.070 ns) and the recall line into the slices (-0.046 ns). Scan enable nets still broke the slew limit after the round (0.475 ns at a BUFx2 whose routed wire was 38 fF, three to four times its estimate); the round now repairs them with half of each limit in hand.
+
+The supply grid
+~~~~~~~~~~~~~~~
+
+The voltage map of run 11's sign-off put the drop in the hub's band (median 13.5 mV on VDD, 10.9 on VSS) and the worst in short rows in the channels' mouths and beside the slices (up to 59.6 mV), which hang on one M5 stub and a single rail. Run 11's layout had its grid laid again by the trial's grid and was solved with sign-off's own script, instance powers and resistances; the first line reproduces sign-off's 6.79% and 8.52%. Drops are the worst in the hub, the port strip and the north margin, without the short rows, which the floorplan now removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (pitch for each supply)
+     - feed
+     - VDD worst (p99)
+     - VSS worst (p99)
+   * - M5 10.8, M8 and M9 21.6 um (run 11)
+     - one point a bump
+     - 6.45% (26.9 mV)
+     - 7.05% (22.2 mV)
+   * - as run 11
+     - 16 um pads
+     - 6.46% (24.3 mV)
+     - 6.46% (18.9 mV)
+   * - M9 5.4 um
+     - 16 um pads
+     - 5.68% (18.5 mV)
+     - 6.12% (15.5 mV)
+   * - M8 10.8, M9 5.4 um
+     - 16 um pads
+     - 1.61% (8.8 mV)
+     - 3.61% (7.9 mV)
+   * - M8 10.8, M9 5.4 um, two by two cuts from M5 to M8
+     - 16 um pads
+     - 1.95% (11.2 mV)
+     - 4.06% (10.5 mV)
+   * - M8 and M9 5.4 um
+     - 16 um pads
+     - 2.04% (5.6 mV)
+     - 1.22% (5.9 mV)
+   * - M5, M8 and M9 5.4 um
+     - 16 um pads
+     - 0.82% (3.1 mV)
+     - 0.59% (3.2 mV)
+   * - M5, M8 and M9 5.4 um, two by two cuts from M5 to M8
+     - 16 um pads
+     - 1.02% (4.9 mV)
+     - 0.85% (4.8 mV)
+
+A bump's pad lands on every M9 strap of its net under it, so the feed points now tile those straps under a 16 um pad (``scripts/bumps.py``).
+
+Run 12 attempts
+~~~~~~~~~~~~~~~
+
+Each attempt is a full build of the top (``make``) on the slice of sign-offs 7 and 8, with the floorplan that removes the short rows and the buffers on every bare input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - grid, closing round
+     - result
+   * - 12a
+     - M5, M8 and M9 at 5.4 um, two by two cuts from M5 to M8; M8 straps over the slices' pin edges
+     - route stage: 96 markers on M5 and M6 at the slices' pins after the rounds on marker nets
+   * - 12b
+     - as 12a, with the pin edges in the gaps between M8 straps
+     - route stage: 7,842 markers after three iterations, nearly all shorts on M7 where the south pins' wires come down into the port strip between M5 to M8 stacks every 2.7 um; stopped
+   * - 12c
+     - M8 at 10.8 um, M9 at 5.4 um, full cut arrays; scan enable trees repaired with half of each limit in hand
+     - routed clean; the round put 23,118 buffers on the scan enable trees and its fresh route kept 4,730 markers after three iterations; stopped
+   * - 12d
+     - as 12c, two by two cuts from M5 to M8, scan enable trees at their plain limits and their small buffers sized up to BUFx6f
+     - routed clean; the round's fresh route kept 1,601 markers after three iterations and 695 after the router's mending; with ten iterations it still held 230 to 250 from the fifth on (trials E and E2); stopped
+   * - 12e
+     - M5 10.8 and M8 21.6 um as in run 11, M9 at 5.4 um; the round of 12d
+     - see below
+
+The same round on 12e's grid, run on a copy built with seven threads, kept 333 markers after three iterations and did not converge in the rounds on marker nets (trial EY); with ten iterations it routed clean after eight, at -0.112 ns (TNS -27.7 ns, trial EY2). The closing round's first route now runs up to ten iterations.
+
+The denser M8 grids did not route in the register bands at the hub's foot, where the markers lay (x 393 to 440 um, y 139 to 149 um). The top keeps run 11's M5 and M8 and has M9 at 5.4 um; by the trials its drop stays over the limit, near 6%.
+
+Run 12 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 12e (commit f6b93fe, with the slice of sign-offs 7 and 8): placed 58,864 cells (setup met), 65,061 after the tree, route stage 0 markers (-0.254 ns by global routes, hold -0.064 ns slow, -0.044 ns fast), final stage -0.250 ns, closing round 89,101 cells, 0 markers, -0.112 ns (TNS -27.7 ns) by the flow.
+
+``signoff run signoff/iwc.toml``, every check, drc included::
+
+    PASS  crossings, lvs, routing, clocks, power, mutants, coverage, equiv, gatesim and 15 more
+    FAIL  slack        setup/func/SS: -0.091386 ns, u_ingress.head[4]$_DFFE_PP_/QN to u_ingress.wr_data[435]$_DFF_P_/D; 645 of 37948 endpoints miss
+                       min_period/func/SS: -0.008727 ns, u_slice0/clk
+                       hold/func/FF: -0.003418 ns, u_egress.capture[6].captured[263]$_DFF_P_/QN to u_ingress.fifo[8].entry[294]$_DFF_P_/SI; 6 endpoints
+    FAIL  electrical   slew/func/SS: 2 pins over; worst load_slew53306/A 0.3972 ns (at most 0.32)
+                       port_buffers: 5 ports meet logic with no buffer or pad between: scan_in[4], scan_in[5], scan_in[6], scan_in[7], test_mode
+    FAIL  ir           drop/VDD: 5.6544 % (at most 1.2), 39.6 mV at u_slice5 (257.328, 76.128)
+                       drop/VSS: 6.2694 % (at most 1.2), 43.9 mV at u_slice1 (257.328, 270.96)
+    FAIL  drc          rule/M4.W.3: 811 markers, on M4 over the slices' SRAM pins (first at 231.28, 76.72)
+                       rule/M6.W.2: 353 markers, the 1.6 um pads on M6 of the M5 to M8 stacks in the hub
+                       rule/V7.M7.EN.1: 49 markers, in the hub (first at 341.58, 137.66)
+    FAIL  levels       nothing fails under the pending row iwc:levels: remove the row
+    SIGNOFF FAIL iwc (not signed off): 24 passed; failed: drc, levels; open: ir, slack, electrical, record
+
+Figures: setup -0.091 ns, hold -0.0034 ns, power 583.7 mW (the slices by their own runs), 77,390 timed endpoints, die 235,408 um2.
+
+- levels now takes the slice's own sign-off (SIGNOFF PASS on the same GDS); the pending row goes.
+- slack: -0.091 ns against -0.293 ns at run 11, and 645 endpoints against 773. The head select to the dispatch copies remains the worst path. The slice view's minimum period is 8.7 ps over the clock (32 ps at run 11).
+- electrical: the scan enable slews fell from 42 pins at up to 0.625 ns to 2 pins at 0.397 ns. The port buffers of scan_in[4] to scan_in[7] were never made: the net names hold brackets, which ``get_nets`` read as a pattern; test_mode's buffer was bypassed by a later repair.
+- ir: 5.65% and 6.27% against 6.79% and 8.52%. The worst points now lie at the slices' supply pins, which draw no current at this level, so the M8 and M9 mesh itself is down by about 40 mV there.
+- drc: run 7's drc had failed on the misplaced south slices, so these rules are seen here first. The M6 pads come from the grid's M5 to M8 stacks; the M4 markers lie on the SRAMs' pins inside the slices, where the slice's own drc passed; the deck ran on 483 of the die's 2,415 windows. Neither M4 nor V7 has been traced further.
+
+Flat timing of run 12 (``make flat-timing``)::
+
+    flat timing func slow:  setup -0.1124 ns, 811 endpoints; hold -0.0294 ns, 1 endpoint
+                            across the slice boundary: setup -0.0415 ns, hold +0.021 ns
+    flat timing func fast:  setup +0.1037 ns; hold -0.0096 ns, 2 endpoints
+    flat timing shift slow: hold -0.0294 ns, 1 endpoint
+    flat timing shift fast: hold -0.0096 ns, 2 endpoints
+
+``make equiv`` proves both closing-round netlists equal to the RTL; the scan flush (40 chains at the top, 4 in the slice) and the four-state check pass. CI (``make ci``) passes all 14 steps on this state.
+
+Run 13 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 910c719: run 12 with four rows of cuts from M5 to M8 and the input port buffers made by literal net names, each input net that met buffers alone held with set_dont_touch. Placed 58,300 cells (setup met, SLVT 18.9%), route stage 0 markers (-0.215 ns by global routes, hold -0.074 ns slow, -0.052 ns fast), final stage -0.162 ns, closing round 88,422 cells (SLVT 29.9%), 0 markers after eight iterations, -0.252 ns (TNS -46.6 ns) by the flow: its fresh route went round a few long paths that run 12's had not.
+
+``signoff run signoff/iwc.toml``, every check::
+
+    FAIL  slack        setup/func/SS: -0.23953 ns, u_ingress.head[3]$_DFFE_PP_/QN to u_ingress.wr_be[46]$_DFF_P_/D; 672 of 37948 endpoints miss
+                       output_setup/func/SS: -0.003425 ns, to scan_out[33]
+                       min_period/func/SS: -0.008727 ns, u_slice0/clk
+                       hold/func/FF: -0.012453 ns, 2 of 37940 endpoints (scan paths from the capture registers into the FIFO)
+    FAIL  electrical   slew/func/SS: 8 pins over; worst rebuffer1256/A 1.343 ns (at most 0.32), on the net from scan_in[28]
+    FAIL  ir           drop/VDD: 5.661 %, drop/VSS: 6.265 % (at most 1.2)
+    FAIL  drc          rule/M4.W.3: 811 markers, first at (231.28, 76.72); M6.W.2 and V7.M7.EN.1 now pass
+    FAIL  levels       nothing fails under the pending row iwc:levels: remove the row
+    SIGNOFF FAIL iwc (not signed off): 24 passed; failed: drc, levels; open: ir, slack, electrical, record
+
+port_buffers now passes. The nets held with set_dont_touch kept the scan inputs' long wires to their first buffers, which no repair could reach; that hold is taken out after this run (commit 64965d4, not built again). The M4.W.3 markers lie on the SRAMs' pins inside the slices; they are listed open.
+
+Flat timing of run 13: func slow setup -0.2521 ns (804 endpoints), hold -0.0249 ns (3); across the slice boundary setup -0.057 ns, hold +0.0387 ns; func fast setup +0.0428 ns, hold -0.0098 ns (4). ``make equiv`` proves both netlists equal to the RTL; the scan flush of the top's 40 chains and the four-state check pass. CI was last run on run 12's state (14 of 14 steps), not on this one.
