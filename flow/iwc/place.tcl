@@ -220,11 +220,14 @@ foreach port [all_inputs] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# Wire-length improvement runs before timing repair: run at the end, it moved a repeater of
+# the recall broadcast rcl_line[7] from the hub into the port strip and left that path
+# 163 ps late after a repair that had met the clock (top placement at commit 69609be).
+improve_placement
 
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-improve_placement
 check_placement
 
 estimate_parasitics -placement
