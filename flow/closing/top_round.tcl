@@ -56,3 +56,35 @@ foreach inst [scan_enable_buffers scan_en] {
     }
 }
 puts "ROUND: $sized scan enable buffers sized up to BUFx6f"
+
+# PORT BUFFERS
+# Placement gives every input a buffer, but timing repair may take one out under the functional
+# case or join a gate to the port net again (test_mode met an AO21 beside its buffer after the
+# placement of commit 74e06d7, and went unbuffered at run 12's sign-off). Each input but the
+# clocks that meets a cell other than a buffer gets one here, after the last repair, and the
+# buffers at the ports are held as they stand.
+set block [ord::get_db_block]
+set added 0
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk ring_clk}} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+            -buffer_name port_buffer
+        incr added
+    }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in {clk ring_clk}} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    }
+}
+puts "ROUND: $added input ports given a buffer"
