@@ -65,9 +65,30 @@ proc marker_nets {report} {
     lsort -unique $nets
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+proc marker_count {report} {
+    set handle [open $report]
+    set count [regexp -all {violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Markers left after ten iterations are worked on by further calls that go on from the wires
+# as they stand, while the count falls. In run 14 the fresh route stalled at 130 to 180 markers
+# from the sixth iteration on and ended with 338; routing the marker nets again from new global
+# routes then made 802, 2,293 and 4,343 markers in three rounds, all in the register bands at
+# the hub's foot over slice 6 (x 375 to 450 um).
+set markers [marker_count $report]
+for {set call 1} {$call <= 3 && $markers > 0} {incr call} {
+    puts "ECO: $markers markers; the route goes on ($call)"
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 10
+    set left [marker_count $report]
+    if {$left >= $markers} { set markers $left; break }
+    set markers $left
+}
+
+# A few markers left are cleared by routing their nets again (run 6: 14 markers, one round).
+for {set round 1} {$round <= 3 && $markers > 0 && $markers <= 50} {incr round} {
     set nets [marker_nets $report]
-    if {![llength $nets]} break
     puts "ECO: round $round routes [llength $nets] nets again"
     global_route -start_incremental
     foreach name $nets {
@@ -76,7 +97,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     global_route -end_incremental
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 3
+    set markers [marker_count $report]
 }
+puts "ECO: $markers markers left"
 
 flow::fill
 flow::save
