@@ -222,3 +222,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 58,300 placed, 88,422 routed
      - Top routing
+   * - top run 14, sign-off
+     - iwc
+     - 8709f5f
+     - closing round, GDS, sign-off
+     - -0.127 (sign-off)
+     - -18 (sign-off)
+     - -0.003 (fast, 3 endpoints)
+     - none
+     - 0 router markers; drc 887 M4.W.3
+     - 235,408 die
+     - 58,600 placed, 83,353 routed
+     - Top routing

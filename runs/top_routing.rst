@@ -422,6 +422,38 @@ Commit 910c719: run 12 with four rows of cuts from M5 to M8 and the input port b
     FAIL  levels       nothing fails under the pending row iwc:levels: remove the row
     SIGNOFF FAIL iwc (not signed off): 24 passed; failed: drc, levels; open: ir, slack, electrical, record
 
-port_buffers now passes. The nets held with set_dont_touch kept the scan inputs' long wires to their first buffers, which no repair could reach; that hold is taken out after this run (commit 64965d4, not built again). The M4.W.3 markers lie on the SRAMs' pins inside the slices; they are listed open.
+port_buffers now passes. The nets held with set_dont_touch kept the scan inputs' long wires to their first buffers, which no repair could reach; that hold is taken out after this run (commit 69609be, built again as run 14). The M4.W.3 markers lie on the SRAMs' pins inside the slices; they are listed open.
 
 Flat timing of run 13: func slow setup -0.2521 ns (804 endpoints), hold -0.0249 ns (3); across the slice boundary setup -0.057 ns, hold +0.0387 ns; func fast setup +0.0428 ns, hold -0.0098 ns (4). ``make equiv`` proves both netlists equal to the RTL; the scan flush of the top's 40 chains and the four-state check pass. CI was last run on run 12's state (14 of 14 steps), not on this one.
+
+Run 14 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 69609be (the input nets no longer held) placed the top at -0.164 ns (TNS -0.30 ns, in CI on commit 99691c3 and again here): timing repair had met the clock with 29 ps in hand, and the wire-length improvement that ran after it moved a repeater of the recall broadcast ``rcl_line[7]`` from the hub into the port strip, so that the net ran from its register in the port strip up to the hub at y = 141 um, back down to x = 465 um in the strip and up again (-0.163 ns into ``u_slice3``). The improvement now runs before the repair (commit 74e06d7).
+
+Run 14 (commits 74e06d7 to 8709f5f): placed 58,600 cells (setup met, SLVT 17.6%), 64,124 after the tree, route stage 0 markers (-0.200 ns by global routes, TNS -40.6 ns; hold -0.148 ns slow, -0.079 ns fast), final stage -0.118 ns (TNS -3.75 ns).
+
+The closing round buffered 67 input ports after its last repair (commit c18354b) and touched 53,139 nets, so the top was routed afresh. The fresh route stalled at 130 to 180 markers from its sixth iteration and ended the tenth with 338; the rounds on marker nets then made 802, 2,293 and 4,343 markers, 97% of the last in the register bands at the hub's foot over slice 6 (x 375 to 450 um, y 140 to 150 um), and extraction refused the layout. A further detailed route that goes on from the wires cleared all 338 in one call (commit 8709f5f): 83,353 cells, SLVT 33.5%, 0 markers, -0.142 ns (TNS -18.6 ns) by the flow, hold -0.004 ns at the fast corner.
+
+``signoff run signoff/iwc.toml``, every check (excerpt)::
+
+    OPEN  electrical   slew/func/SS: 1 pins over; worst load_slew56101/A 0.4294 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.12733 ns, u_ingress.head[3]$_DFFE_PP_/QN to u_ingress.wr_data_east[45]$_DFF_P_/D; 614 of 37948 endpoints miss, by 18 ns in all
+                       min_period/func/SS: -0.008727 ns, u_slice0/clk
+                       hold/func/FF: -0.00309 ns, u_slice5/push_data[95] to u_egress.capture[5].captured[95]$_DFF_P_/D; 3 of 37940 endpoints miss
+    OPEN  ir           drop/VDD: 5.661 % (at most 1.2), 39.6 mV at u_slice5 (257.328, 76.128)
+                       drop/VSS: 6.266 % (at most 1.2), 43.9 mV at u_slice1 (257.328, 270.96)
+    FAIL  clocks       port_skew/func/SS/clk: 0.049919 ns (at most 0.043475), u_ingress.in_data[194]$_DFF_P_/CLK at 0.7571, mean 0.807; 87 of 1363 port registers over
+    OPEN  drc          rule/M4.W.3: 887 markers, first at (231.28, 76.72); the deck ran on 483 of the die's 2415 windows
+    PASS  levels, lvs, routing, power, gatesim, mutants, coverage, equiv, crossings, exceptions and 14 more
+    OPEN  record       runs/signoff.csv has no row for iwc
+    SIGNOFF FAIL iwc (not signed off): 24 passed; failed: clocks; open: ir, drc, slack, electrical, record
+
+Figures: setup -0.127 ns, hold -0.0031 ns, power 584.8 mW (the slices by their own runs), 77,390 timed endpoints, die 235,408 um2.
+
+- port_buffers passes: the round's buffers on the 67 inputs that met gates after its repairs, held with set_dont_touch, leave no input bare, and no input port's net is over the slew limit.
+- slack: -0.127 ns on 614 endpoints against -0.240 ns on 672 at run 13; the head select to the dispatch copies leads again. scan_out[33] now meets its budget.
+- clocks: new at this run. The port registers' clock arrivals spread 0.050 ns from their mean, over 5% of the period, on 87 of 1,363; run 13's tree met it. Not traced; the row iwc:clocks lists it.
+- drc: all 887 M4.W.3 markers lie inside the eight slices' tag SRAMs (fakeram_32x46), each a vertical M4 edge 96 nm long at the SRAM model's pins, which are 24 nm squares at a 96 nm pitch; the SRAMs are empty cells in the GDS, so the edges belong to the slice's routing to those pins. Run 13's 811 markers lie in the same places.
+
+Flat timing of run 14 (``make flat-timing``): func slow setup -0.1424 ns (665 endpoints, TNS -19.4 ns), hold +0.0122 ns; across the slice boundary setup -0.0346 ns, hold +0.0191 ns; func fast setup +0.0885 ns, hold +0.0027 ns; shift slow and fast pass. Hold is met flat for the first time. ``make equiv`` proves both netlists equal to the RTL; the scan flush of the top's 40 chains and the slice's 4, and the four-state check, pass. CI (``make ci``) passed 14 of 14 steps on commit c18354b, whose placement is the one of this run; the later commit changes the closing round's route alone, which CI does not run.

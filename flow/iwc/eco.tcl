@@ -75,7 +75,7 @@ proc marker_count {report} {
 # Markers left after ten iterations are worked on by further calls that go on from the wires
 # as they stand, while the count falls. In run 14 the fresh route stalled at 130 to 180 markers
 # from the sixth iteration on and ended with 338; routing the marker nets again from new global
-# routes then made 802, 2,293 and 4,343 markers in three rounds, all in the register bands at
+# routes then made 802, 2,293 and 4,343 markers in three rounds, nearly all in the register bands at
 # the hub's foot over slice 6 (x 375 to 450 um).
 set markers [marker_count $report]
 for {set call 1} {$call <= 3 && $markers > 0} {incr call} {
