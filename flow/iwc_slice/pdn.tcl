@@ -41,6 +41,29 @@ add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen
+
+# M4 EDGES
+# The bar vias between the tag straps and the SRAMs' M4 rails take the rails' full 96 nm in
+# their M4 enclosure, and the deck bars M4 shapes whose height is an even multiple of the
+# minimum width (M4.W.3). The SRAM model brings no M4 of its own to the layout, so each
+# enclosure stood alone, and the top's sign-off of run 14 read 887 such markers. Where a via's
+# M4 height is such a multiple, the enclosure above and below the cuts is cut by 6 nm (96 to
+# 84 nm), the height that pdngen itself gives where a strap covers a rail in part.
+set trimmed 0
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4"} continue
+    set rows [$params getNumCutRows]
+    set enclosure [$params getYBottomEnclosure]
+    set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * $enclosure}]
+    if {$height % 48 == 0 && $enclosure >= 6} {
+        $params setYBottomEnclosure [expr {$enclosure - 6}]
+        $via setViaParams $params
+        incr trimmed
+    }
+}
+puts "PDN: $trimmed via definitions with M4 shapes cut to a legal height"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
