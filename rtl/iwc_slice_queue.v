@@ -53,32 +53,52 @@ module iwc_slice_queue (
   end
 
   // ENTRY STORAGE
-  wire         gated_clk0;
-  wire         gated_clk1;
+  // Each entry has one clock gate for each eighth of the data, as the top's FIFO has, and the
+  // fields above the byte enables ride with the fifth. With one gate for all 622 bits, the gate
+  // stood five tree levels above its registers, and the enable from wr_valid missed its
+  // clock gating check at sign-off.
+  wire [7:0]   gated_clk0;
+  wire [7:0]   gated_clk1;
   reg  [621:0] entry0;
   reg  [621:0] entry1;
   wire [621:0] head;
+  wire [621:0] incoming = {wr_tag, wr_class, wr_line, wr_be, wr_data};
 
-  iwc_clock_gate u_gate0 (
-    .CLK  (clk),
-    .ENA  (load0 | ~rst_n),
-    .SE   (scan_en),
-    .GCLK (gated_clk0)
-  );
+  genvar part_index;
+  generate
+    for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : part
+      iwc_clock_gate u_gate0 (
+        .CLK  (clk),
+        .ENA  (load0 | ~rst_n),
+        .SE   (scan_en),
+        .GCLK (gated_clk0[part_index])
+      );
 
-  iwc_clock_gate u_gate1 (
-    .CLK  (clk),
-    .ENA  (load1 | ~rst_n),
-    .SE   (scan_en),
-    .GCLK (gated_clk1)
-  );
+      iwc_clock_gate u_gate1 (
+        .CLK  (clk),
+        .ENA  (load1 | ~rst_n),
+        .SE   (scan_en),
+        .GCLK (gated_clk1[part_index])
+      );
 
-  always @(posedge gated_clk0) begin
-    entry0 <= {wr_tag, wr_class, wr_line, wr_be, wr_data};
+      always @(posedge gated_clk0[part_index]) begin
+        entry0[64 * part_index +: 64]     <= incoming[64 * part_index +: 64];
+        entry0[512 + 8 * part_index +: 8] <= incoming[512 + 8 * part_index +: 8];
+      end
+
+      always @(posedge gated_clk1[part_index]) begin
+        entry1[64 * part_index +: 64]     <= incoming[64 * part_index +: 64];
+        entry1[512 + 8 * part_index +: 8] <= incoming[512 + 8 * part_index +: 8];
+      end
+    end
+  endgenerate
+
+  always @(posedge gated_clk0[4]) begin
+    entry0[621:576] <= incoming[621:576];
   end
 
-  always @(posedge gated_clk1) begin
-    entry1 <= {wr_tag, wr_class, wr_line, wr_be, wr_data};
+  always @(posedge gated_clk1[4]) begin
+    entry1[621:576] <= incoming[621:576];
   end
 
   // HEAD
