@@ -36,7 +36,7 @@ proc flow::open {level stage {previous ""}} {
     }
 
     # Port budgets count from the tree's mean arrival once it stands.
-    set tree_built [expr {$previous in {clock route final eco1}}]
+    set tree_built [expr {$previous in {clock route final} || [string match eco* $previous]}]
     if {$tree_built} { set ::clock_tree_built 1 }
     read_sdc $::env(SDC_FILE)
     if {$tree_built} { set_propagated_clock [all_clocks] }
@@ -290,22 +290,26 @@ proc flow::route {layers hold_margin {repair 1}} {
 # ECO
 # A net's pins and their cells' places and masters, so that a round's touched nets are found
 # by comparison and only their wires are routed again.
-proc flow::net_snapshot {} {
+# With footprints, a cell that changed only its threshold voltage counts as unchanged: the
+# kit's three flavors of a cell share their outline and pin shapes.
+proc flow::net_snapshot {{footprints 0}} {
     set snapshot [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            set master [[$inst getMaster] getName]
+            if {$footprints} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} master }
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $master [$inst getLocation] [$inst getOrient]]
         }
         dict set snapshot [$net getName] [lsort $pins]
     }
     return $snapshot
 }
 
-proc flow::touched_nets {before} {
-    set after [net_snapshot]
+proc flow::touched_nets {before {footprints 0}} {
+    set after [net_snapshot $footprints]
     set touched {}
     dict for {name pins} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }

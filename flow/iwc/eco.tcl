@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 # PASSES
 # The closing round runs ECO_PASSES times, each pass in a session of its own on the extraction
 # of the one before; the last writes the eco stage. Extraction drops the router's patches from
-# the session's database, so a pass never goes on after it. The top runs one pass: a second
-# round on its first touched 11,640 to 13,287 nets, and neither a fresh route of the top nor a
-# route in place converged on them (runs, Top routing, run 12 trials).
+# the session's database, so a pass never goes on after it. The top runs one round and then
+# the patch: a second round on its first touched 11,640 to 13,287 nets, and neither a fresh
+# route of the top nor a route in place converged on them (runs, Top routing, run 12 trials).
 set ::eco_pass $::env(ECO_PASS)
 set passes $::env(ECO_PASSES)
 set previous [expr {$::eco_pass == 1 ? "final" : "eco[expr {$::eco_pass - 1}]"}]
@@ -15,12 +15,14 @@ set ::eco_spef $flow::out/$previous.spef
 # ROUND
 # The round's script resizes, swaps, buffers or moves cells of the routed design; the nets
 # whose pins it changed, or whose cells moved, lose their wires and are routed again.
+# The last pass runs the patch of ECO_PATCH, where one is named, in place of the round.
+set patch [expr {$::eco_pass == $passes && [flow::setting ECO_PATCH] ne ""}]
 remove_fillers
-set before [flow::net_snapshot]
+set before [flow::net_snapshot $patch]
 global_route -start_incremental
-source $::env(ECO_ROUND)
+source [expr {$patch ? $::env(ECO_PATCH) : $::env(ECO_ROUND)}]
 detailed_placement
-set touched [flow::touched_nets $before]
+set touched [flow::touched_nets $before $patch]
 puts "ECO: [llength $touched] nets touched"
 foreach name $touched {
     set net [[ord::get_db_block] findNet $name]
