@@ -49,7 +49,7 @@ Top units
      - both
      - ``iwc_sync``, ``iwc_reset_sync``, ``iwc_clock_gate`` (ICG cell) and one wrapper for each SRAM size
 
-The dispatch register broadcasts the head write to every slice with a valid for the target slice. It holds two slot credits for each slice's input queue, so the registered back-pressure costs no bubble and two writes in a row to one slice do not stall the FIFO. The FIFO is bypassed when it is empty and the target slice has a slot. A misaligned write enters the commit queue as a marker. A write that arrives with no credit held is dropped at the port register.
+The dispatch register broadcasts the head write to every slice with a valid for the target slice. It holds two slot credits for each slice's input queue, so the registered back-pressure costs no bubble and two writes in a row to one slice do not stall the FIFO. The FIFO is bypassed when it is empty and the target slice has a slot. The head pointer and the empty flag are kept in ten copies: one for the control, one for each eighth of the data and one for the fields above the byte enables, so that each copy selects about 72 bits of an entry. A misaligned write enters the commit queue as a marker. A write that arrives with no credit held is dropped at the port register.
 
 Each cycle the commit queue commits at most one write. It takes the oldest ready entry whose stream has no older uncommitted entry, provided that an LLC credit is free and that its slice did not get ``push_go`` in the previous cycle. Markers need neither condition. Age and same-stream order are kept as two 10 by 10 bit matrices written at allocation, so the select is one priority pick over flops. This loop, from the ready bits across eight slices to ``push_go``, is the second one-cycle loop of the design.
 
@@ -218,7 +218,7 @@ Each reset is asserted asynchronously and released through ``iwc_reset_sync`` in
 Clock trees
 ~~~~~~~~~~~
 
-The slice's tree is built by the router with a skew bound of 10 ps. The SRAM clock pins come off the clock before the tree is built, since the tree builder would give them a tree of their own that runs well ahead of the flops. After the tree each SRAM gets a BUFx12f beside its clock pin, fed from two tree levels above the leaf of the nearest flop, so that the SRAM is clocked with the flops around it or slightly ahead of them. An SRAM input needs 50 ps of hold, and a leaf net that carried the SRAM's 25 fF pin across the slice had clocked it 184 ps late.
+The slice's tree is built by the router with a skew bound of 10 ps. Each input queue entry has a clock gate for each eighth of its data, as the top's FIFO has. With one gate an entry, the gate stood five tree levels above its 622 registers, and the enable from ``wr_valid`` missed its clock gating check at sign-off by 7 ps. The SRAM clock pins come off the clock before the tree is built, since the tree builder would give them a tree of their own that runs well ahead of the flops. After the tree each SRAM gets a BUFx12f beside its clock pin, fed from two tree levels above the leaf of the nearest flop, so that the SRAM is clocked with the flops around it or slightly ahead of them. An SRAM input needs 50 ps of hold, and a leaf net that carried the SRAM's 25 fF pin across the slice had clocked it 184 ps late.
 
 The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view (251 to 342 ps at the slow corner), so that a path across the slice boundary sees the two ends clocked together. Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
 

@@ -104,6 +104,12 @@ module iwc_ingress (
   reg  [3:0]       count;
   reg              empty;
 
+  // Head and empty are kept once for the control and once more for each eighth of the data
+  // and for the fields above the byte enables (copy 8), so that each copy selects about 72
+  // bits. A single head's fan-out tree took about 0.3 ns of the head-to-dispatch paths.
+  reg  [DEPTH-1:0] head_copy  [0:8];
+  reg  [8:0]       empty_copy;
+
   assign head_chain[0] = {WIDTH{1'b0}};
 
   // The tail entry is written on every accepted transfer that finds room, markers
@@ -141,8 +147,18 @@ module iwc_ingress (
         entry[WIDTH-1:576] <= in_entry[WIDTH-1:576];
       end
 
+      wire [WIDTH-1:0] select;
+
+      for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : lane
+        assign select[64 * part_index +: 64]     = {64{head_copy[part_index][slot_index]}};
+        assign select[512 + 8 * part_index +: 8] = {8{head_copy[part_index][slot_index]}};
+      end
+
+      assign select[WIDTH-4:576]     = {(WIDTH-579){head_copy[8][slot_index]}};
+      assign select[WIDTH-1:WIDTH-3] = {3{head[slot_index]}};
+
       assign head_chain[slot_index + 1] = head_chain[slot_index]
-                                        | ({WIDTH{head[slot_index]}} & entry);
+                                        | (select & entry);
     end
   endgenerate
 
@@ -173,8 +189,20 @@ module iwc_ingress (
   // that it was sent, which keeps the slot check off the wide select
   // Each copy has one clock gate for each eighth of the data, as the FIFO has; the
   // fields above the byte enables ride with the fifth.
-  wire [WIDTH-4:0] next_entry      = empty ? in_entry[WIDTH-4:0] : head_entry[WIDTH-4:0];
+  wire [WIDTH-4:0] next_entry;
   wire             dispatch_enable = in_valid | ~empty | ~rst_n;
+
+  // BYPASS
+  generate
+    for (part_index = 0; part_index < 8; part_index = part_index + 1) begin : bypass_lane
+      assign next_entry[64 * part_index +: 64] = empty_copy[part_index] ? in_entry[64 * part_index +: 64]
+                                                                        : head_entry[64 * part_index +: 64];
+      assign next_entry[512 + 8 * part_index +: 8] = empty_copy[part_index] ? in_entry[512 + 8 * part_index +: 8]
+                                                                            : head_entry[512 + 8 * part_index +: 8];
+    end
+  endgenerate
+
+  assign next_entry[WIDTH-4:576] = empty_copy[8] ? in_entry[WIDTH-4:576] : head_entry[WIDTH-4:576];
   wire [7:0]       west_clk;
   wire [7:0]       east_clk;
 
@@ -233,6 +261,9 @@ module iwc_ingress (
   wire       pop        = head_sent & ~empty;
   wire       push       = write_in & ~(bypass & empty);
 
+  wire       empty_next = empty ? (~write_in | bypass)
+                                : (head_sent & (count == 4'd1) & ~write_in);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       head  <= {{(DEPTH-1){1'b0}}, 1'b1};
@@ -244,15 +275,30 @@ module iwc_ingress (
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       if (push)
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-      if (empty) begin
+      if (empty)
         count <= {3'b000, write_in & ~bypass};
-        empty <= ~write_in | bypass;
-      end else begin
+      else
         count <= head_sent ? count_sent : count_held;
-        empty <= head_sent & (count == 4'd1) & ~write_in;
-      end
+      empty <= empty_next;
     end
   end
+
+  // POINTER COPIES
+  genvar copy_index;
+  generate
+    for (copy_index = 0; copy_index < 9; copy_index = copy_index + 1) begin : pointer_copy
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          head_copy[copy_index]  <= {{(DEPTH-1){1'b0}}, 1'b1};
+          empty_copy[copy_index] <= 1'b1;
+        end else begin
+          if (pop)
+            head_copy[copy_index] <= {head_copy[copy_index][DEPTH-2:0], head_copy[copy_index][DEPTH-1]};
+          empty_copy[copy_index] <= empty_next;
+        end
+      end
+    end
+  endgenerate
 
   // SLOT CREDITS
   always @(posedge clk) begin
