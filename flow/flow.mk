@@ -69,7 +69,7 @@ level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREA
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" MACRO_TYPICAL_LIBS="$($(1)_MACRO_TYPICAL_LIBS)" \
     SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v \
-    ECO_ROUND=$(call eco_round,$(1)) ECO_PATCH=$(ECO_PATCH) PATCH_HOLD_MARGIN=$($(1)_PATCH_HOLD_MARGIN)
+    ECO_ROUND=$(call eco_round,$(1)) ECO_PATCH=$($(1)_ECO_PATCH) PATCH_HOLD_MARGIN=$($(1)_PATCH_HOLD_MARGIN)
 
 define level_rules
 # SYNTHESIS OF $(1)
@@ -104,15 +104,16 @@ ECO_ROUND ?= flow/closing/round.tcl
 # The top's round differs from the slice's in its repair of the scan enable trees only.
 iwc_ECO_ROUND ?= flow/closing/top_round.tcl
 eco_round = $(or $($(1)_ECO_ROUND),$(ECO_ROUND))
-# The last pass of each level mends the round's last misses in place (flow/closing/patch.tcl).
-ECO_PATCH ?= flow/closing/patch.tcl
-# The top's patch keeps 10 ps of hold in hand at the fast corner: sign-off read 3 ps of hold
-# short on paths that the round had left 5 ps over (runs, Top routing, run 14).
-iwc_PATCH_HOLD_MARGIN := 10
+# The slice's last pass mends the round's last misses in place (flow/closing/patch.tcl). The
+# top has no patch: after its round's fresh route, 1,420 endpoints missed hold by up to 44 ps
+# at the fast corner, the patch's 11,913 hold buffers touched 17,589 nets, and the top was
+# routed afresh again (runs, Top routing, run 15).
+iwc_ECO_PATCH :=
+iwc_slice_ECO_PATCH := flow/closing/patch.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
-    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(call eco_round,$(1)) $(ECO_PATCH)) FORCE
-	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE) $(if $(filter eco,$(2)),$($(1)_ECO_PASSES) $($(1)_PATCH_HOLD_MARGIN)))
+    $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(call eco_round,$(1)) $($(1)_ECO_PATCH)) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(SIGNOFF_MODE) $(DONT_USE) $(if $(filter eco,$(2)),$($(1)_ECO_PASSES)))
 endef
 
 define run_rules
@@ -130,9 +131,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The closing round runs in passes, each in a session of its own: pass N writes ecoN, and the
-# last writes eco. The top runs one round, the slice two, and each level's last pass is the
-# patch (flow/LEVEL/eco.tcl gives the reasons).
-iwc_ECO_PASSES := 2
+# last writes eco. The top runs one round, the slice two rounds and the patch
+# (flow/LEVEL/eco.tcl gives the reasons).
+iwc_ECO_PASSES := 1
 iwc_slice_ECO_PASSES := 3
 define eco_rules
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
