@@ -39,11 +39,24 @@ set signal_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} { incr signal_nets }
 }
+
+# The clock nets that the round left alone keep their wires. Routed afresh with the rest, they
+# changed the tree's skew after the round had repaired hold on it: run 15's round then left
+# 1,420 endpoints short of hold at the fast corner (-0.044 ns) and setup at -0.203 ns. With
+# their wires kept, the same round ended with hold met and setup at -0.150 ns.
+set sorted_touched [lsort $touched]
 if {[llength $touched] >= $signal_nets / 10} {
     puts "ECO: $signal_nets nets routed afresh"
+    set kept 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [lsearch -exact -sorted $sorted_touched [$net getName]] < 0} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
     }
+    puts "ECO: $kept clock nets keep their wires"
     global_route -guide_file $flow::out/$flow::stage.guide -congestion_report_file $flow::out/reports/$flow::stage.congestion.rpt
 }
 
