@@ -104,11 +104,8 @@ ECO_ROUND ?= flow/closing/round.tcl
 # The top's round differs from the slice's in its repair of the scan enable trees only.
 iwc_ECO_ROUND ?= flow/closing/top_round.tcl
 eco_round = $(or $($(1)_ECO_ROUND),$(ECO_ROUND))
-# The slice's last pass mends the round's last misses in place (flow/closing/patch.tcl). The
-# top has no patch: after its round's fresh route, 1,420 endpoints missed hold by up to 44 ps
-# at the fast corner, the patch's 11,913 hold buffers touched 17,589 nets, and the top was
-# routed afresh again (runs, Top routing, run 15).
-iwc_ECO_PATCH :=
+# The last pass of each level mends the round's last misses in place.
+iwc_ECO_PATCH := flow/closing/top_patch.tcl
 iwc_slice_ECO_PATCH := flow/closing/patch.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
@@ -131,9 +128,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The closing round runs in passes, each in a session of its own: pass N writes ecoN, and the
-# last writes eco. The top runs one round, the slice two rounds and the patch
+# last writes eco. The top runs one round and its patch, the slice two rounds and its patch
 # (flow/LEVEL/eco.tcl gives the reasons).
-iwc_ECO_PASSES := 1
+iwc_ECO_PASSES := 2
 iwc_slice_ECO_PASSES := 3
 define eco_rules
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig

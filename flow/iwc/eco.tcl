@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 # PASSES
 # The closing round runs ECO_PASSES times, each pass in a session of its own on the extraction
 # of the one before; the last writes the eco stage. Extraction drops the router's patches from
-# the session's database, so a pass never goes on after it. The top runs one pass: a second
-# round on its first touched 11,640 to 13,287 nets, and neither a fresh route of the top nor a
-# route in place converged on them (runs, Top routing, run 12 trials).
+# the session's database, so a pass never goes on after it. The top runs one round and then
+# its patch: a second round on its first touched 11,640 to 13,287 nets, and neither a fresh
+# route of the top nor a route in place converged on them (runs, Top routing, run 12 trials).
 set ::eco_pass $::env(ECO_PASS)
 set passes $::env(ECO_PASSES)
 set previous [expr {$::eco_pass == 1 ? "final" : "eco[expr {$::eco_pass - 1}]"}]

@@ -1,0 +1,141 @@
+# The top's patch: with the clock nets' wires kept through the round's fresh route, the flow
+# found 8 pins over the slew limit and 49 endpoints within 8 ps of hold at the fast corner,
+# where sign-off read hold 2 ps short on two of them, and sign-off read the port registers
+# of in_data clocked up to 49 ps before the ports' mean (run 15b). The router's slew repair
+# also buffers every net over the slices for sharper edges, which no limit asks for: on this
+# top it changed 1,861 nets. The patch sizes up the drivers of the pins over the limit
+# instead, delays the clock leaves of the early port registers, repairs hold with that margin
+# and setup by threshold swaps alone, and its few nets are routed again in place.
+foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
+set block [ord::get_db_block]
+
+# SLEW
+proc next_size {master} {
+    if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive suffix flavor]} { return "" }
+    set best ""
+    set best_drive 1000
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_${flavor}\$" $name -> size]} continue
+            if {$size > $drive && $size < $best_drive} {
+                set best $name
+                set best_drive $size
+            }
+        }
+    }
+    return $best
+}
+
+set report $flow::out/reports/$flow::stage.patch_slew.txt
+report_check_types -max_slew -violators > $report
+set handle [open $report]
+set pins {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+}
+close $handle
+foreach name [lsort -unique $pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set larger [next_size $master]
+    if {$larger eq ""} {
+        puts "PATCH: $name stays over the slew limit, driven by $master"
+        continue
+    }
+    replace_cell [get_full_name $inst] $larger
+    puts "PATCH: [get_full_name $inst] sized from $master to $larger for $name"
+}
+
+# PORT REGISTER CLOCKS
+# Port registers are the flops that a port of the mesh clock's domain (not ring_*) reaches
+# through buffers and inverters alone. Each
+# clock leaf whose port registers arrive over 20 ps before the ports' mean gets a delay buffer
+# at its input for each 20 ps.
+proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_flop {inst} { regexp {^(SDF|DFF)} [[$inst getMaster] getName] }
+
+set port_flops {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match ring_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set nets [list $net]
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach n $nets {
+                foreach iterm [$n getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                        lappend port_flops [$inst getName]
+                    } elseif {[is_repeater $inst]} {
+                        foreach out [$inst getITerms] {
+                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    } else {
+        set n $net
+        for {set depth 0} {$depth < 6 && $n ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$n getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} break
+            if {[is_flop $driver]} {
+                lappend port_flops [$driver getName]
+                break
+            }
+            if {![is_repeater $driver]} break
+            set n "NULL"
+            foreach in [$driver getITerms] { if {[$in isInputSignal]} { set n [$in getNet] } }
+        }
+    }
+}
+set port_flops [lsort -unique $port_flops]
+
+set total 0.0
+set arrival [dict create]
+foreach name $port_flops {
+    set pin [get_pins $name/CLK]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq ""} continue
+    dict set arrival $name $value
+    set total [expr {$total + $value}]
+}
+set mean [expr {$total / max(1, [dict size $arrival])}]
+puts "PATCH: [dict size $arrival] port registers, mean clock arrival [format %.1f $mean] ps"
+
+set leaves [dict create]
+dict for {name value} $arrival {
+    set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} { dict lappend leaves [[$iterm getInst] getName] $value }
+    }
+}
+set delayed 0
+dict for {leaf values} $leaves {
+    set early [expr {$mean - [tcl::mathfunc::max {*}$values]}]
+    set count [expr {int($early / 20.0)}]
+    if {$count < 1} continue
+    set inst [$block findInst $leaf]
+    if {![is_repeater $inst]} continue
+    set input ""
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getMTerm] } }
+    for {set step 0} {$step < min($count, 3)} {incr step} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $leaf/[$input getName]] \
+            -buffer_name port_clock_delay -net_name port_clock_delay
+        incr delayed
+    }
+    puts "PATCH: clock leaf $leaf [format %.1f $early] ps early, $count delay buffers"
+}
+puts "PATCH: $delayed clock delay buffers"
+
+# TIMING
+repair_timing -setup -sequence vt_swap -setup_margin 5
+repair_timing -hold -hold_margin 8
