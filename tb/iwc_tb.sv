@@ -25,6 +25,7 @@ module iwc_tb;
   localparam int MESH_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
   localparam int OWNED_CREDIT_LIMIT = 9;
+  localparam int OWNED_PATH_CYCLES = 6;
   localparam int PUSH_DELAY = 7;
 
   // PORTS
@@ -139,6 +140,7 @@ module iwc_tb;
   longint rc_first_credit;
   longint rc_last_accept;
   int     probe_latency;
+  int     probe_credit = -1;        // count of iw_credit that returns the probe's credit
   bit [39:0] recent_lines[$];
 
   bit     meter_on;
@@ -394,7 +396,7 @@ module iwc_tb;
         model.fail($sformatf("initial credit %0d not in consecutive cycles", rc_received));
       if (rc_received > rc_sent + RC_POOL)
         model.fail("iw_credit beyond the posted pool");
-      if (rc_received > RC_POOL && rc_sent == rc_received - RC_POOL)
+      if (rc_received > RC_POOL && (rc_sent == rc_received - RC_POOL || rc_received == probe_credit))
         probe_latency = int'(cycle - 1 - rc_last_accept);
     end
     iw_valid <= 1'b0;
@@ -2130,6 +2132,36 @@ module iwc_tb;
     drain(where);
   endtask
 
+  // Lone hits beside writes parked for a way and a claim slot find the slice idle, so each returns its
+  // credit after exactly the owned path. The growing gaps move each arrival to another cycle.
+  task automatic lone_hits(bit [39:0] hits[10], string where);
+    int held;
+    int guard;
+    guard = 0;
+    while ((rc_queue.size() > 0 || credit_pipe != 0) && guard < 200) begin
+      cycles(1);
+      guard++;
+    end
+    cycles(PUSH_DELAY + 2);
+    held = rc_sent - rc_received + RC_POOL;
+    for (int gap = 0; gap < 6; gap++) begin
+      cycles(gap);
+      probe_latency = -1;
+      probe_credit = rc_received + 1;
+      send_full(gap % 4, hits[gap]);
+      guard = 0;
+      while (probe_latency < 0 && guard < 40) begin
+        cycles(1);
+        guard++;
+      end
+      probe_credit = -1;
+      if (probe_latency != OWNED_PATH_CYCLES)
+        model.fail($sformatf("%s: lone hit to line %h returned its credit after %0d cycles with %0d writes held, the owned path takes %0d",
+                             where, hits[gap], probe_latency, held, OWNED_PATH_CYCLES));
+      cycles(PUSH_DELAY + 4);
+    end
+  endtask
+
   // A parked write that waits for a way or a claim slot takes no issue slot, so hits in other sets keep
   // the slice at one write a pair. Class-1 writes parked behind a held claim fill the entries below, so
   // that over the eight rounds the write parked for a way sits in every entry, and so does the one
@@ -2201,6 +2233,7 @@ module iwc_tb;
       if (rate < 49.95)
         model.fail($sformatf("%s, round %0d: hits run at %.1f%% beside writes parked for a way and a claim slot, the slice takes one a pair",
                              where, round, rate));
+      lone_hits(hits, $sformatf("%s, round %0d", where, round));
       ha_hold_line.delete(blocker);
       drain(where);
     end
