@@ -128,9 +128,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # The closing round runs in passes, each in a session of its own: pass N writes ecoN, and the
-# last writes eco. The top runs one round and its patch, the slice two rounds and its patch
+# last writes eco. The top runs one round and two patches, the slice two rounds and its patch
 # (flow/LEVEL/eco.tcl gives the reasons).
-iwc_ECO_PASSES := 2
+iwc_ECO_PASSES := 3
 iwc_slice_ECO_PASSES := 3
 define eco_rules
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig

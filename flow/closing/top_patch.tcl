@@ -1,11 +1,16 @@
-# The top's patch: with the clock nets' wires kept through the round's fresh route, the flow
+# The top's patches: with the clock nets' wires kept through the round's fresh route, the flow
 # found 8 pins over the slew limit and 49 endpoints within 8 ps of hold at the fast corner,
 # where sign-off read hold 2 ps short on two of them, and sign-off read the port registers
 # of in_data clocked up to 49 ps before the ports' mean (run 15b). The router's slew repair
 # also buffers every net over the slices for sharper edges, which no limit asks for: on this
-# top it changed 1,861 nets. The patch sizes up the drivers of the pins over the limit
-# instead, delays the clock leaves of the early port registers, repairs hold with that margin
-# and setup by threshold swaps alone, and its few nets are routed again in place.
+# top it changed 1,861 nets. A patch sizes up the drivers of the pins over the limit
+# instead, delays the clock leaves of the early port registers, and repairs setup and then
+# hold with 8 ps in hand.
+#
+# The first patch repairs setup with sizing and buffering as well. It touches some 31,000
+# nets, so the top is routed afresh once more, and sign-off read the round's threshold swaps
+# alone 99 ps short on 1,058 endpoints (run 16). The last patch swaps thresholds alone, which
+# keeps every wire, and its few nets are routed again in place.
 foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
 set block [ord::get_db_block]
 
@@ -137,5 +142,9 @@ dict for {leaf values} $leaves {
 puts "PATCH: $delayed clock delay buffers"
 
 # TIMING
-repair_timing -setup -sequence vt_swap -setup_margin 5
+if {$::eco_pass < $::env(ECO_PASSES)} {
+    repair_timing -setup -sequence "size,vt_swap,buffer,unbuffer,swap" -setup_margin 5
+} else {
+    repair_timing -setup -sequence vt_swap -setup_margin 5
+}
 repair_timing -hold -hold_margin 8

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 # The closing round runs ECO_PASSES times, each pass in a session of its own on the extraction
 # of the one before; the last writes the eco stage. Extraction drops the router's patches from
 # the session's database, so a pass never goes on after it. The top runs one round and then
-# its patch: a second round on its first touched 11,640 to 13,287 nets, and neither a fresh
+# two patches: a second round on its first touched 11,640 to 13,287 nets, and neither a fresh
 # route of the top nor a route in place converged on them (runs, Top routing, run 12 trials).
 set ::eco_pass $::env(ECO_PASS)
 set passes $::env(ECO_PASSES)
@@ -15,8 +15,9 @@ set ::eco_spef $flow::out/$previous.spef
 # ROUND
 # The round's script resizes, swaps, buffers or moves cells of the routed design; the nets
 # whose pins it changed, or whose cells moved, lose their wires and are routed again.
-# The last pass runs the patch of ECO_PATCH, where one is named, in place of the round.
-set patch [expr {$::eco_pass == $passes && [flow::setting ECO_PATCH] ne ""}]
+# Every pass after the first runs the patch of ECO_PATCH, where one is named, in place of the
+# round.
+set patch [expr {$::eco_pass > 1 && [flow::setting ECO_PATCH] ne ""}]
 remove_fillers
 set before [flow::net_snapshot $patch]
 global_route -start_incremental
