@@ -9,8 +9,8 @@
 #
 # The first patch repairs setup with sizing and buffering as well. It touches some 31,000
 # nets, so the top is routed afresh once more, and sign-off read the round's threshold swaps
-# alone 99 ps short on 1,058 endpoints (run 16). The last patch swaps thresholds alone, which
-# keeps every wire, and its few nets are routed again in place.
+# alone 99 ps short on 1,058 endpoints (run 16). The last patch sizes and swaps thresholds
+# only, and its few nets are routed again in place.
 foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
 set block [ord::get_db_block]
 
@@ -145,6 +145,6 @@ puts "PATCH: $delayed clock delay buffers"
 if {$::eco_pass < $::env(ECO_PASSES)} {
     repair_timing -setup -sequence "size,vt_swap,buffer,unbuffer,swap" -setup_margin 5
 } else {
-    repair_timing -setup -sequence vt_swap -setup_margin 5
+    repair_timing -setup -sequence "size,vt_swap" -setup_margin 5
 }
 repair_timing -hold -hold_margin 8
