@@ -141,3 +141,59 @@ Sign-off 7 (``signoff run signoff/iwc_slice.toml --record``) passed every check 
 Figures: setup +0.013 ns, hold +0.014 ns, power 66.42 mW, 44,248 timed endpoints, die 20,765 um2.
 
 The slice's timing view, written by the router's timer without the sign-off aim, gives an internal minimum period of 873.7 ps (was 901.6 ps), 4.2 ps over the clock: the parity SRAM's write data from the merge registers, through two hold buffers, into an SRAM whose clock arrives 30 ps before the registers'. Sign-off's own timing of the slice passes (+0.013 ns); the top's sign-off reads the view's figure.
+
+Sign-offs 9 to 12
+-----------------
+
+The top's sign-off of run 14 read 887 M4.W.3 markers (an M4 shape whose height is an even multiple of the minimum width), all inside the slices' tag SRAMs. They are not the slice's signal routing, as the top's record first said, but the power grid's bar vias between the tag straps and the SRAMs' M4 rails, whose M4 enclosure pdngen makes as tall as the rail (96 nm). The SRAM model is empty in the GDS, so each enclosure stands alone. The slice's own drc samples 45 of its 221 windows and had met none of them. After pdngen, each via definition with such a height now has its enclosure cut to 84 nm (commit af12d3b), the height pdngen already gave where a strap covers a rail in part; one definition changes, and the drop stays at 0.453%.
+
+Built again on that grid, the slice missed setup at one endpoint (sign-off 9)::
+
+    FAIL  slack        setup/func/SS: -0.00745 ns, wr_valid to u_queue.u_gate1.u_icg/ENA; 1 of 21440 endpoints miss
+    SIGNOFF FAIL iwc_slice (not signed off): 27 passed; failed: slack, record
+
+The queue's clock gate clocked all 622 bits of its entry and stood five tree levels above them, so its gating check came 223 ps before the registers' clock, and the enable from the input port had 58 ps for its logic. Each queue entry now has a gate for each eighth of its data (commit 55a669e). The closing round also ends with a patch pass (commit e897880): threshold swaps for setup, which keep every wire, and hold repair without margin, whose 107 buffers were routed in place. Flow slack: clock -0.003 ns, final -0.013 ns, second round and patch 0.000 ns.
+
+Sign-off 10 passed every check but the record, which found setup at +0.033 ns against the recorded +0.013 ns. Sign-off 11 (``--record``, the same layout) wrote the new figures to runs/signoff.csv::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed (45 of 221 windows)
+    PASS  ir           drop/VDD 0.453 % (at most 0.8), drop/VSS 0.431 %
+    SIGNOFF PASS iwc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +0.033 ns, hold +0.012 ns, power 66.39 mW, 44,276 timed endpoints, 25,055 cells at synthesis, 35,693 after the closing round, die 20,765 um2. The mutant run catches 28 of 30 (93.3%, the bar is 85%) and 19 of 20 in control logic; it names three survivors, 0 (``race_q`` stuck at 1 in the recall entries' race end), 7 (``~rst_n`` stuck at 0 in a clean queue gate's enable) and 94 (``~park_sel[j]`` stuck at 1 in the pending entries' ready logic), the same three lines as in earlier runs under new numbers.
+
+Sign-off 12 (``signoff run signoff/iwc_slice.toml``, every check) ran on the same layout, built again from a clean checkout, with the bench of commit b9fd2cd. It matches the recorded figures::
+
+    PASS  mutants      2 of 2 items passed (survivors 0, 7 and 94)
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS iwc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutant survivors
+----------------
+
+Each survivor of both levels' mutant runs was traced to the outputs that it could reach. One got a better test; the other four cannot change an output that the specification defines, and they stay as survivors (the proofs of the mutant check did not settle them within its time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - top 27
+     - ``need_claim_q`` of pending entry 1 in slice 6 inverted, so the bit toggles and the parked write asks for replay every other cycle
+     - caught since commit b9fd2cd: after the rate measurement of the parked-writes check, six lone hits to owned lines must each return their credit in exactly 6 cycles, and the stray replays delay one by 1 or 2 cycles (``lone hit ... returned its credit after 7 cycles``, run ``test=slices,seed=10``). Full-rate hits had hidden it, since the replays fell into the idle cycle of each pair.
+   * - slice 0
+     - ``race_q`` stuck at 1 in the recall entries' race end
+     - no output changes after reset: the count register rises only while ``race_q`` is high and ``race_q`` stays high until the end, so the count is non-zero only with ``race_q`` high, by induction from reset, and both forms of the race end are equal in every reachable state
+   * - slice 7
+     - ``~rst_n`` stuck at 0 in clean queue entry 11's gate enable
+     - no output changes: the entry's fields are then not cleared during reset, but every read is qualified by the entry's valid bit, which rises only on the edge that loads them
+   * - slice 94
+     - ``~park_sel[j]`` stuck at 1 in the pending entries' ready logic
+     - no output changes: a parking entry is either free (a new write) or in the pipe (a replay) in the same cycle, and either term already holds ready low
+   * - top 91
+     - ``recv_take`` inverted in the ring status crossing's clear of ``need``
+     - only when a take falls on the first ring edge after a ring reset, one extra status transfer delays a status change by about three ring cycles (57 ns at most), within the 16 clk plus 8 ring_clk (94 ns) that the interface allows, so no check of the specification catches it
+
+The top's mutant run catches 30 of 30 and 19 of 20 in control logic with the new check, the slice's 28 of 30 and 19 of 20, on the same draws. Simulation probes of the three slice invariants, in scratch copies of the RTL, never fired in the twelve runs from zero or random start states. The new check adds 0.3 s to its run, and the twelve runs take about 12.5 s together in Verilator.
