@@ -234,3 +234,63 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 58,600 placed, 83,353 routed
      - Top routing
+   * - slice sign-off 9
+     - iwc_slice
+     - af12d3b
+     - closing round, GDS, sign-off: SIGNOFF FAIL (slack)
+     - -0.007 (sign-off, 1 endpoint)
+     - -0.007 (sign-off)
+     - met
+     - none
+     - 0
+     - 20,765 die
+     - 29,620 placed
+     - Slice clock tree, routing and sign-off
+   * - slice sign-offs 10 and 11
+     - iwc_slice
+     - e897880
+     - closing round with patch, GDS, sign-off: SIGNOFF PASS (11, recorded)
+     - +0.033
+     - 0.000
+     - +0.012
+     - none
+     - 0
+     - 20,765 die
+     - 29,620 placed, 35,693 routed
+     - Slice clock tree, routing and sign-off
+   * - slice sign-off 12
+     - iwc_slice
+     - b9fd2cd
+     - the same layout rebuilt, new bench: SIGNOFF PASS
+     - +0.033
+     - 0.000
+     - +0.012
+     - none
+     - 0
+     - 20,765 die
+     - 29,620 placed, 35,693 routed
+     - Slice clock tree, routing and sign-off
+   * - top run 15b, sign-off
+     - iwc
+     - cbcc1c0
+     - closing round, GDS, sign-off
+     - -0.125 (sign-off)
+     - -29.2 (sign-off)
+     - -0.002 (fast, 2 endpoints)
+     - none
+     - 0 router markers; drc passes
+     - 235,408 die
+     - 57,713 placed, 81,157 routed
+     - Top routing
+   * - top run 16, sign-off of slack, electrical and clocks
+     - iwc
+     - 869b0e7
+     - closing round and patch, GDS
+     - -0.099 (sign-off)
+     - -26.9 (sign-off)
+     - met
+     - none
+     - 0 router markers
+     - 235,408 die
+     - 57,713 placed, 85,569 routed
+     - Top routing

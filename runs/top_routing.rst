@@ -457,3 +457,91 @@ Figures: setup -0.127 ns, hold -0.0031 ns, power 584.8 mW (the slices by their o
 - drc: all 887 M4.W.3 markers lie inside the eight slices' tag SRAMs (fakeram_32x46), each a vertical M4 edge 96 nm long at the SRAM model's pins, which are 24 nm squares at a 96 nm pitch; the SRAMs are empty cells in the GDS, so the edges belong to the slice's routing to those pins. Run 13's 811 markers lie in the same places.
 
 Flat timing of run 14 (``make flat-timing``): func slow setup -0.1424 ns (665 endpoints, TNS -19.4 ns), hold +0.0122 ns; across the slice boundary setup -0.0346 ns, hold +0.0191 ns; func fast setup +0.0885 ns, hold +0.0027 ns; shift slow and fast pass. Hold is met flat for the first time. ``make equiv`` proves both netlists equal to the RTL; the scan flush of the top's 40 chains and the slice's 4, and the four-state check, pass. CI (``make ci``) passed 14 of 14 steps on commit c18354b, whose placement is the one of this run; the later commit changes the closing round's route alone, which CI does not run.
+
+Run 15 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14's worst paths left one head register through seven repeaters (0.31 ns) for the 621 bits of the FIFO select. The ingress now keeps the head pointer and the empty flag in ten copies, one for the control, one for each eighth of the data and one for the fields above the byte enables (commit 94491e0), and the slices were built again with their queue gates and power grid vias of slice sign-offs 9 to 11. Run 15 placed 57,713 cells with setup met, 65,784 after the tree; the route stage read -0.234 ns by global routes (hold -0.095 ns slow, -0.058 ns fast), the final stage -0.319 ns (TNS -33.8 ns).
+
+The closing round touched 36,954 nets and routed all 87,419 afresh, the clock tree's wires too, after it had repaired hold on the old ones. It ended with no marker, but with 1,420 endpoints short of hold at the fast corner (-0.044 ns) and setup at -0.203 ns (TNS -77.4 ns). Two patches on that layout did not serve: hold repair with 10 ps in hand inserted 15,582 buffers, and without margin 11,913, whose 17,589 touched nets meant another fresh route. The router's slew repair, tried in place of the patch's own, buffered 1,861 to 2,018 nets over the slices, in the tries made, for sharper edges that no limit asks for.
+
+The round now keeps the wires of the 1,287 clock nets that it did not touch (commit cbcc1c0). The same round (run 15b) then ended with hold met at both corners, setup at -0.150 ns (TNS -48.6 ns), 81,157 cells and no marker.
+
+``signoff run signoff/iwc.toml`` on run 15b, every check (excerpt)::
+
+    OPEN  slack        setup/func/SS: -0.12464 ns, u_egress.capture[7].captured[17] to u_egress.wu_data[17]; 1152 of 38146 endpoints miss, by 29.19 ns in all
+                       hold/func/FF: -0.0017 ns, u_slice5/push_data[296] to u_egress.capture[5].captured[296]; 2 endpoints miss
+    OPEN  electrical   slew/func/SS: 3 pins over; worst load_slew50497/A 0.4549 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/clk: 0.04908 ns (at most 0.043475), u_ingress.in_data[456] at 0.6992, mean 0.7483; 194 of 1363 port registers over
+    OPEN  ir           drop/VDD: 5.649 %, drop/VSS: 6.255 % (at most 1.2)
+    FAIL  drc          nothing fails under the pending row iwc:drc: remove the row
+    PASS  levels, lvs, routing, power, gatesim, mutants, coverage, equiv, crossings and 15 more
+    SIGNOFF FAIL iwc (not signed off): 24 passed; failed: drc; open: ir, slack, clocks, electrical, record
+
+- drc passes for the first time at the top: the 887 M4.W.3 markers were the slices' power grid vias to the tag SRAMs, cut since slice sign-off 9 (Slice sign-off, sign-offs 9 to 11).
+- The slice view's internal minimum period no longer fails.
+- The three slew pins lie on nets from AND gates (AND2x2) that drive the slices' scan inputs through the router's slew buffers.
+
+Flat timing of run 15b (``make flat-timing``): func slow setup -0.1501 ns (1,288 endpoints), hold +0.0069 ns; across the slice boundary setup -0.0356 ns, hold +0.0372 ns; func fast setup +0.0829 ns, hold +0.0007 ns; shift slow and fast pass. ``make equiv`` proves both netlists equal to the RTL, and the scan flush at both levels and the four-state check pass.
+
+Run 16: a patch after the round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round's last misses were mended by a patch in a session of its own (commit 869b0e7). It sizes up the drivers of the pins over the slew limit (eight, most of them the AND gates before the slices' scan inputs), delays each clock leaf whose port registers arrive over 20 ps before the ports' mean by one buffer for each 20 ps (24 buffers), swaps thresholds for setup and repairs hold with 8 ps in hand (4,388 buffers). Its 6,282 nets were routed in place with no marker, and the flow read -0.101 ns (TNS -47.3 ns).
+
+``signoff run signoff/iwc.toml --only slack,electrical,clocks``::
+
+    OPEN  slack        setup/func/SS: -0.099011 ns, u_ingress.empty_copy[0] to u_ingress.wr_data_east[35]; 1058 of 38146 endpoints miss, by 26.94 ns in all
+    FAIL  electrical   nothing fails under the pending row iwc:electrical: remove the row
+    FAIL  clocks       nothing fails under the pending row iwc:clocks: remove the row
+
+Hold, slew and port clock skew pass. The setup repair stopped after 26 threshold swaps: the worst paths cross the hub on long wires through chains of BUFx2 repeaters (up to seven, 0.5 ns), and ahead of them the capture registers' gated clock arrives up to 120 ps after the write-update registers', half of it the 5% derate on the diverging 0.6 ns of the tree.
+
+Run 17: two patches
+~~~~~~~~~~~~~~~~~~~
+
+Scratch passes on run 16's round compared the patch's setup moves, all on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup moves of the patch
+     - touched nets
+     - route
+     - flow setup WNS (ns)
+     - TNS (ns)
+     - endpoints
+   * - threshold swaps (run 16)
+     - 6,282
+     - in place
+     - -0.101
+     - -47.3
+     - 1,321
+   * - sizing and threshold swaps
+     - 7,668
+     - in place
+     - -0.072
+     - -29.2
+     - 1,252
+   * - sizing, buffering, buffer removal, pin and threshold swaps
+     - 31,149
+     - afresh, clock wires kept, 0 markers after one further call
+     - -0.067
+     - -0.61
+     - 46
+   * - the last, then threshold swaps in place
+     - 2,415
+     - in place
+     - -0.023
+     - -0.31
+     - 49
+   * - the last, then sizing and threshold swaps in place
+     - 2,513
+     - in place
+     - met
+     - 0
+     - 0
+
+The endpoint counts of the first two rows are the repair's own at its end, the others the flow's report after the route.
+
+The top now runs three passes (commits 634832a and 90ff40e): the round, a patch with every setup move, and a patch that sizes and swaps thresholds. Both patches size the slew drivers, delay early port clock leaves and repair hold with 8 ps in hand. The second has 3 slew drivers, 8 clock delay buffers and about 1,560 hold buffers to add. Flat timing of the two-patch layout with threshold swaps alone in the last (``make flat-timing``) read setup -0.0229 ns on 43 endpoints at the slow corner, hold +0.0258 ns, and across the slice boundary setup +0.016 ns and hold +0.039 ns.
