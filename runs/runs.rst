@@ -294,3 +294,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 57,713 placed, 85,569 routed
      - Top routing
+   * - top run 17, sign-off
+     - iwc
+     - 90ff40e
+     - closing round and two patches, GDS, sign-off with --record
+     - -0.002 (sign-off, 1 endpoint)
+     - -0.002 (sign-off)
+     - +0.005
+     - none
+     - 0 router markers; drc passes
+     - 235,408 die
+     - 57,713 placed, 90,790 routed
+     - Top routing

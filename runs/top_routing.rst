@@ -545,3 +545,23 @@ Scratch passes on run 16's round compared the patch's setup moves, all on the sa
 The endpoint counts of the first two rows are the repair's own at its end, the others the flow's report after the route.
 
 The top now runs three passes (commits 634832a and 90ff40e): the round, a patch with every setup move, and a patch that sizes and swaps thresholds. Both patches size the slew drivers, delay early port clock leaves and repair hold with 8 ps in hand. The second has 3 slew drivers, 8 clock delay buffers and about 1,560 hold buffers to add. Flat timing of the two-patch layout with threshold swaps alone in the last (``make flat-timing``) read setup -0.0229 ns on 43 endpoints at the slow corner, hold +0.0258 ns, and across the slice boundary setup +0.016 ns and hold +0.039 ns.
+
+Run 17 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 17 is the flow of commit 90ff40e from a clean build: placed 57,713 cells, 65,784 after the tree, route stage -0.234 ns by global routes, final stage -0.319 ns; round 81,157 cells (-0.150 ns), first patch 89,222 (-0.067 ns, TNS -0.61 ns), last patch 90,790 cells with setup and hold met by the flow, no router marker, SLVT 24.9%.
+
+``signoff run signoff/iwc.toml --record``, every check (excerpt)::
+
+    OPEN  slack        setup/func/SS: -0.001763 ns, u_egress.rcl_line[7] to u_slice0/rcl_line[7]; 1 of 38146 endpoints miss
+    OPEN  ir           drop/VDD: 5.6579 % (at most 1.2), 39.6 mV at u_slice5; drop/VSS: 6.2609 %, 43.8 mV at u_slice1
+    PASS  electrical, clocks, drc (483 of 2415 windows), lvs, routing, levels, mutants, coverage, gatesim, equiv and 17 more
+    FAIL  record       nothing fails under the pending row iwc:record: remove the row (20 figures written to runs/signoff.csv)
+    SIGNOFF FAIL iwc (not signed off): 27 passed; failed: record; open: ir, slack
+
+Figures: setup -0.0018 ns, hold +0.0052 ns, power 585.1 mW (the slices by their own runs), port skew 0.026 ns, clock latency 0.750 ns, 77,786 timed endpoints, 90,790 cells, coverage 99.8% of lines and 99.7% of branches, mutants 30 of 30 and 19 of 20 in control logic. The record row is removed, so the same layout now reads open on ir and slack alone.
+
+- slack: the one miss launches from a register whose clock leaf carries a port clock delay buffer of the last patch, which it shares with early port registers; the flow reads +0.013 ns on the same path, so the 15 ps between the flow's extraction and sign-off's decide it. Setup margins of 10 and 20 ps in the last patch left that path unchanged in scratch passes.
+- ir: unchanged from run 14; the grid is the same.
+
+Flat timing of run 17 (``make flat-timing``): func slow setup -0.0115 ns on 2 endpoints (the outputs ``cl_req_id[0]`` and ``scan_out[37]`` against their budgets), hold +0.0258 ns; across the slice boundary setup +0.037 ns, hold +0.039 ns; func fast setup +0.168 ns, hold +0.010 ns; shift slow and fast pass. ``make equiv`` proves both netlists equal to the RTL; the scan flush at both levels and the four-state check pass. CI (``make ci``) passed 14 of 14 steps on commit e43d8ba, whose flow is run 17's.
