@@ -146,7 +146,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - Hub paths close at 1.15 GHz with at least 35 ps of slack.
      - placed and routed top timing at the slow corner
-     - fails: the routed top misses setup by about 0.3 ns at sign-off, on the head select to the far dispatch copy and on the push chain (run records, Top routing)
+     - fails: the routed top misses setup by 0.0018 ns at sign-off on one endpoint, from a recall line register into slice 0, and hub paths do not have 35 ps in hand (run records, Top routing, run 17)
    * - S1
      - Caches A and B own X and Y. A's stream writes Y then X, and B's writes X then Y. Each Y or X miss waits for a claim, the hit behind it is ready but cannot commit, and the home agent recalls X from A and Y from B. If a recall waits for the pending push, both stacks hang.
      - serious
