@@ -53,7 +53,7 @@ Layers and power
 
 The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals on M1 to M7, and M7 over the slices also carries the vias from the power grid down to the slices' M6 pins. M8 and M9 carry the block's power grid over its whole area, so the chip can route nothing across the block.
 
-The chip must feed the M9 straps at a flip-chip bump pitch. The block's static IR limit of 2% on each rail is counted from those feed points and is shared out as 0.8% in the slice and 1.2% at the top. Any drop above the feed points belongs to the chip's own budget.
+The chip must feed the M9 straps at a flip-chip bump pitch. The block's static IR limit of 2% on each rail is counted from those feed points and is shared out as 0.6% in the slice and 1.4% at the top. Any drop above the feed points belongs to the chip's own budget.
 
 Scan
 ----

@@ -347,15 +347,15 @@ In the slice, M5 straps stand at a 2.7 um pitch and the M6 straps are 0.576 um w
 
    * - level
      - share
-     - at 0.63 V
+     - at 0.7 V
      - measured from
    * - slice
-     - 0.8%
-     - 5.0 mV
+     - 0.6%
+     - 4.2 mV
      - its M6 supply pins
    * - top
-     - 1.2%
-     - 7.6 mV
+     - 1.4%
+     - 9.8 mV
      - the M9 feed points to the slice pins and the top's cells
 
 For IR each slice's SRAMs draw 4 x 3.0 + 1.8 + 8 x 0.5 = 17.8 mW (28 mA at 0.63 V), or 142 mW for the block. The standard cells' share comes from the workload's activity and is measured at the first power analysis.
@@ -470,7 +470,9 @@ The slice is 15,000 placed cells without its pending entries. The top is about 2
 ECO margin
 ~~~~~~~~~~
 
-The 1.20 GHz revision may touch 4% of each level's standard cells: about 1,320 in the slice and 1,240 at the top. The hub's bus bits (640 inbound and 620 push) outnumber the top's budget, so a shortfall spread across the hub could not be repaired. The hub's paths therefore close at 1.15 GHz with a margin that carries them to 1.20 GHz unchanged. A register-to-register path has T x 0.97 for its logic, 843.4 ps at 1.15 GHz and 808.3 ps at 1.20 GHz, so every hub path needs at least 35 ps of slack in the base revision. The base revision also holds SLVT well under its 35% limit, which leaves the ECO Vt headroom.
+The RTL is frozen at commit aae59f4. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+The 1.20 GHz revision may touch 4% of each level's standard cells, counted on the base sign-off: about 1,400 in the slice and 3,600 at the top. The hub's bus bits (640 inbound and 620 push) outnumber the top's budget, so a shortfall spread across the hub could not be repaired. The hub's paths therefore close at 1.15 GHz with a margin that carries them to 1.20 GHz unchanged. A register-to-register path has T x 0.97 for its logic, 843.4 ps at 1.15 GHz and 808.3 ps at 1.20 GHz, so every hub path needs at least 35 ps of slack in the base revision. The base revision also holds SLVT well under its 35% limit, which leaves the ECO Vt headroom.
 
 The base revision's own last misses are repaired by a closing round on the routed database of each level (the flow's ``eco`` stage with ``flow/closing/round.tcl``): setup, hold and slew are repaired on the extracted parasitics with a 5 ps margin, and only the nets whose pins or cells changed are routed again. Sign-off and the hand-off views take that stage's database.
 

@@ -50,7 +50,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [limits]
-ir_drop_pct = 1.2
+ir_drop_pct = 1.4
 
 [routing]
 top_layer = "M7"
@@ -59,3 +59,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_write_rate_pct"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 235500

@@ -15,7 +15,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -29,3 +29,7 @@ macro_mw.fakeram_32x46 = 0.5
 [[goal]]
 figure = "bench_slice_rate_pct"
 min = 50.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20800
