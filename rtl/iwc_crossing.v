@@ -1,13 +1,14 @@
 // Toggle handshake that carries one held word between two clock domains.
 module iwc_crossing #(
-  parameter WIDTH = 8
+  parameter WIDTH      = 8,
+  parameter ECHO_RESET = 0         // the receiver's reset clears the echo
 ) (
   input  wire             send_clk,
   input  wire             send_rst_n,
   input  wire             send_request,    // send_data must go again
   input  wire [WIDTH-1:0] send_data,
   output wire [WIDTH-1:0] send_hold,       // stable while a transfer is open
-  output wire             send_done,       // the receiver has taken send_hold
+  output wire             send_load,       // send_data goes into send_hold in this cycle
   input  wire             recv_clk,
   input  wire             recv_rst_n,
   output wire             recv_take        // capture send_hold in this cycle
@@ -68,8 +69,7 @@ module iwc_crossing #(
       hold <= send_data;
   end
 
-  // An echo while the receiver still asks for a word was taken in its reset
-  assign send_done = done & ~need_seen;
+  assign send_load = start;
   assign send_hold = hold;
 
   // RECEIVER
@@ -79,10 +79,15 @@ module iwc_crossing #(
     .q   (req_seen)
   );
 
-  // The echo has no reset, so that a reset of the receiver alone does not
-  // disturb a transfer in flight
+  // The echo follows the request through a receiver reset, so that a short
+  // receiver reset never takes a word that the sender is changing. A receiver
+  // whose reset outlasts both synchronizers clears it instead (ECHO_RESET),
+  // so that the sender leaves its own reset with a known echo.
   always @(posedge recv_clk) begin
-    ack <= req_seen;
+    if (ECHO_RESET && !recv_rst_n)
+      ack <= 1'b0;
+    else
+      ack <= req_seen;
   end
 
   // filled is read without a synchronizer, like hold. It falls only in the

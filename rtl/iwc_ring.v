@@ -23,7 +23,7 @@ module iwc_ring (
   reg [15:0] class_map_hi;
   reg [7:0]  parity_inject;
   reg [77:0] status_copy;       // error_status without its bits 7:6, then the counts
-  wire       image_done;
+  wire       image_load;
   wire       status_take;
   wire [77:0] status_hold;
 
@@ -110,34 +110,39 @@ module iwc_ring (
     end
   end
 
-  // An arm bit is dropped once the mesh has taken an image that holds it
+  // Arm bits are dropped as soon as an image that holds them leaves. An echo that
+  // meets a mesh reset cannot tell whether the mesh took the image before it, and
+  // sending the arm again could flip a second write.
   always @(posedge ring_clk) begin
     if (!ring_rst_n)
       parity_inject <= 8'h00;
     else if (write && address == 8'h0a)
       parity_inject <= write_data[7:0];
-    else if (image_done)
-      parity_inject <= parity_inject & ~image[87:80];
+    else if (image_load)
+      parity_inject <= 8'h00;
   end
 
   // IMAGE TO THE MESH
   iwc_crossing #(
-    .WIDTH (88)
+    .WIDTH      (88),
+    .ECHO_RESET (0)
   ) u_image (
     .send_clk     (ring_clk),
     .send_rst_n   (ring_rst_n),
     .send_request (config_write),
     .send_data    ({parity_inject, class_map_hi, class_map_lo, claim_limit, way_mask}),
     .send_hold    (image),
-    .send_done    (image_done),
+    .send_load    (image_load),
     .recv_clk     (clk),
     .recv_rst_n   (rst_n),
     .recv_take    (image_take)
   );
 
   // STATUS FROM THE MESH
+  // The ring's reset outlasts the status synchronizers, so the echo takes it
   iwc_crossing #(
-    .WIDTH (78)
+    .WIDTH      (78),
+    .ECHO_RESET (1)
   ) u_status (
     .send_clk     (clk),
     .send_rst_n   (rst_n),
@@ -145,7 +150,7 @@ module iwc_ring (
     .send_data    (status),
     .send_hold    (status_hold),
     /* verilator lint_off PINCONNECTEMPTY */
-    .send_done    (),
+    .send_load    (),
     /* verilator lint_on PINCONNECTEMPTY */
     .recv_clk     (ring_clk),
     .recv_rst_n   (ring_rst_n),
