@@ -31,9 +31,13 @@ proc scan::swap {exclude} {
 }
 
 # CHAIN STITCHING
-# Flops of one clock are ordered along rows of height band (serpentine), and the order is cut
-# into equal chains. Chains take the scan port pairs that nothing drives yet, in index order,
-# so no chain crosses between clocks or into a hardened block.
+# Each clock's scan ports stand together on one edge, so every chain runs out from its ports and
+# back. The flops nearest the ports, two a chain, are taken out first as the chains' ends, so
+# that no port wire needs a repeater. The rest are cut by their angle about the ports into equal
+# wedges, one a chain, and each wedge into two halves: the chain runs outwards through the first
+# half and back through the second, in bands of distance (serpentine). Chains take the scan port
+# pairs that nothing drives yet, in index order, so no chain crosses between clocks or into a
+# hardened block.
 proc scan::free_ports {} {
     set block [ord::get_db_block]
     set free {}
@@ -54,6 +58,118 @@ proc scan::order {insts band} {
         lappend keyed [list $row $along $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The middle of the given ports and the direction into the die from the edge that they stand on.
+proc scan::port_point {ports} {
+    set block [ord::get_db_block]
+    set sx 0.0
+    set sy 0.0
+    foreach port $ports {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sx / [llength $ports]}]
+    set y [expr {$sy / [llength $ports]}]
+    set die [$block getDieArea]
+    set gaps [list [list [expr {$x - [$die xMin]}] 1 0] [list [expr {[$die xMax] - $x}] -1 0] \
+        [list [expr {$y - [$die yMin]}] 0 1] [list [expr {[$die yMax] - $y}] 0 -1]]
+    lassign [lindex [lsort -real -index 0 $gaps] 0] - normal_x normal_y
+    list $x $y $normal_x $normal_y
+}
+
+# Units are {x y weight item}, a flop or a clock leaf. Returns one list of units a chain, each in
+# chain order.
+proc scan::loop_order {units point count band} {
+    lassign $point px py nx ny
+    set step [expr {$band * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    set total 0
+    foreach unit $units {
+        lassign $unit x y weight
+        set dx [expr {$x - $px}]
+        set dy [expr {$y - $py}]
+        set angle [expr {atan2($nx * $dy - $ny * $dx, $nx * $dx + $ny * $dy)}]
+        lappend keyed [list $angle [expr {hypot($dx, $dy)}] $unit]
+        incr total $weight
+    }
+    set keyed [lsort -real -index 0 $keyed]
+
+    set chains {}
+    set done 0
+    set next 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set goal [expr {($chain + 1) * $total / double($count)}]
+        set wedge {}
+        set weight 0
+        while {$next < [llength $keyed] && ($done + $weight < $goal - 1e-6 || $chain == $count - 1)} {
+            set entry [lindex $keyed $next]
+            lappend wedge $entry
+            incr weight [lindex $entry 2 2]
+            incr next
+        }
+
+        # Out through the first half, back through the second.
+        set half 0
+        set split 0
+        foreach entry $wedge {
+            if {2 * $half >= $weight} break
+            incr half [lindex $entry 2 2]
+            incr split
+        }
+        set outward {}
+        set inward {}
+        foreach entry [lrange $wedge 0 [expr {$split - 1}]] {
+            lassign $entry angle distance unit
+            set band_index [expr {int($distance / $step)}]
+            lappend outward [list $band_index [expr {$band_index % 2 ? -$angle : $angle}] $distance $unit]
+        }
+        foreach entry [lrange $wedge $split end] {
+            lassign $entry angle distance unit
+            set band_index [expr {int($distance / $step)}]
+            lappend inward [list $band_index [expr {$band_index % 2 ? $angle : -$angle}] $distance $unit]
+        }
+        set outward [lsort -integer -index 0 [lsort -real -index 1 $outward]]
+        set inward [lsort -integer -decreasing -index 0 [lsort -real -index 1 $inward]]
+
+        lappend chains [lmap entry [concat $outward $inward] { lindex $entry 3 }]
+        set done [expr {$done + $weight}]
+    }
+    return $chains
+}
+
+proc scan::flop_units {flops} {
+    lmap inst $flops {
+        lassign [$inst getLocation] x y
+        list $x $y 1 $inst
+    }
+}
+
+# The two flops nearest the ports for each chain, in order of their angle about the ports, so
+# that chain k starts at end 2k and stops at end 2k + 1 beside its own wedge.
+proc scan::chain_ends {flops point count} {
+    lassign $point px py nx ny
+    set nearest [lrange [lsort -real -index 0 [lmap inst $flops { list [distance $inst $px $py] $inst }]] 0 [expr {2 * $count - 1}]]
+    set keyed {}
+    foreach entry $nearest {
+        lassign [[lindex $entry 1] getLocation] x y
+        set dx [expr {$x - $px}]
+        set dy [expr {$y - $py}]
+        lappend keyed [list [expr {atan2($nx * $dy - $ny * $dx, $nx * $dx + $ny * $dy)}] [lindex $entry 1]]
+    }
+    lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }
+}
+
+proc scan::distance {inst x y} {
+    lassign [$inst getLocation] fx fy
+    expr {abs($fx - $x) + abs($fy - $y)}
+}
+
+proc scan::without {items removed} {
+    set gone [dict create]
+    foreach item $removed { dict set gone $item 1 }
+    lmap item $items { if {[dict exists $gone $item]} continue; set item }
 }
 
 proc scan::drive_port {port net} {
@@ -84,20 +200,22 @@ proc scan::stitch {chains {band 5.4}} {
             set inst [$block findInst [get_full_name $cell]]
             if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
         }
-        set flops [order $flops $band]
-        set total [llength $flops]
-        for {set chain 0} {$chain < $count} {incr chain} {
-            set first [expr {$chain * $total / $count}]
-            set last [expr {($chain + 1) * $total / $count - 1}]
-            set index [lindex $ports 0]
-            set ports [lrange $ports 1 end]
+        set indices [lrange $ports 0 [expr {$count - 1}]]
+        set ports [lrange $ports $count end]
+        set pins {}
+        foreach index $indices { lappend pins "scan_in\[$index\]" "scan_out\[$index\]" }
+
+        set point [port_point $pins]
+        set ends [chain_ends $flops $point $count]
+        foreach index $indices units [loop_order [flop_units [without $flops $ends]] $point $count $band] {start end} $ends {
+            set members [concat [list $start] [lmap unit $units { lindex $unit 3 }] [list $end]]
             set input_port [$block findBTerm "scan_in\[$index\]"]
             set previous [$input_port getNet]
             if {$previous eq "NULL"} {
                 set previous [odb::dbNet_create $block "scan_in\[$index\]"]
                 $input_port connect $previous
             }
-            foreach inst [lrange $flops $first $last] {
+            foreach inst $members {
                 set input [$inst findITerm SI]
                 if {[$input getNet] ne "NULL"} { $input disconnect }
                 $input connect $previous
@@ -108,16 +226,17 @@ proc scan::stitch {chains {band 5.4}} {
                 }
             }
             drive_port "scan_out\[$index\]" $previous
-            puts "SCAN: chain $index on $clock, [expr {$last - $first + 1}] flops"
+            puts "SCAN: chain $index on $clock, [llength $members] flops"
         }
     }
 }
 
 # CHAIN ORDER AFTER THE TREE
 # Once the tree stands, the flops of each chain's clock are ordered leaf by leaf, so that
-# most scan paths start and end on one leaf net and need no hold buffer. Each port pair keeps
-# its chain, the chains of a clock share its flops equally, and buffers that served only the
-# old order are removed.
+# most scan paths start and end on one leaf net and need no hold buffer. The chain ends are
+# taken as in the first order, and the leaves take the place of flops in its wedges and bands,
+# so the chains differ by up to a leaf in length. Each port pair keeps its chain, and buffers
+# that served only the old order are removed.
 proc scan::is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 
 proc scan::is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
@@ -175,25 +294,45 @@ proc scan::tail_pin {port} {
     return ""
 }
 
-proc scan::order_by_leaf {flops band} {
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+# Each leaf is a unit at the middle of its flops, whose own order runs from the end nearer the
+# flop before it.
+proc scan::leaf_units {flops} {
     set leaves [dict create]
     foreach inst $flops { dict lappend leaves [[[$inst findITerm CLK] getNet] getId] $inst }
-    set keyed {}
+    set units {}
     dict for {leaf members} $leaves {
         set sx 0
         set sy 0
         foreach inst $members { lassign [$inst getLocation] x y; incr sx $x; incr sy $y }
-        set x [expr {$sx / [llength $members]}]
-        set y [expr {$sy / [llength $members]}]
-        set row [expr {int($y / ($band * $unit))}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+        lappend units [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] [llength $members] $members]
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered {*}[order [lindex $entry 2] 1.08]
+    return $units
+}
+
+proc scan::flatten {leaves start} {
+    lassign [$start getLocation] x y
+    set flops {}
+    foreach unit $leaves {
+        set members [order [lindex $unit 3] 1.08]
+        if {[distance [lindex $members end] $x $y] < [distance [lindex $members 0] $x $y]} { set members [lreverse $members] }
+        lappend flops {*}$members
+        lassign [[lindex $members end] getLocation] x y
     }
-    return $ordered
+    return $flops
+}
+
+# A chain that ends beside its port meets the port buffer, which placement holds with
+# dont_touch, so the hold is lifted for the change alone.
+proc scan::reconnect {pin net} {
+    set held 0
+    if {[string match *dbITerm* $pin]} {
+        set inst [$pin getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+    }
+    $pin disconnect
+    $pin connect $net
+    if {$held} { $inst setDoNotTouch 1 }
 }
 
 proc scan::restitch {chains {band 10.8}} {
@@ -208,12 +347,14 @@ proc scan::restitch {chains {band 10.8}} {
 
         # The port pairs whose chains run on this clock.
         set pairs {}
+        set pins {}
         for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
             set head [head_net "scan_in\[$index\]"]
             if {$head eq "" || ![dict exists $members [[lindex $head 1] getName]]} continue
             set tail [tail_pin "scan_out\[$index\]"]
             if {$tail eq ""} { error "SCAN: no flop found behind scan_out\[$index\]" }
             lappend pairs [list $index [lindex $head 0] [lindex $tail 0]]
+            lappend pins "scan_in\[$index\]" "scan_out\[$index\]"
         }
         if {[llength $pairs] != $count} { error "SCAN: $count chains on $clock expected, [llength $pairs] found" }
 
@@ -224,15 +365,13 @@ proc scan::restitch {chains {band 10.8}} {
             if {[$input getNet] ne "NULL"} { lappend old_nets [$input getNet]; $input disconnect }
             lappend flops $inst
         }
-        set flops [order_by_leaf $flops $band]
 
-        set total [llength $flops]
-        set chain 0
-        foreach pair $pairs {
+        set point [port_point $pins]
+        set ends [chain_ends $flops $point $count]
+        foreach pair $pairs leaves [loop_order [leaf_units [without $flops $ends]] $point $count $band] {start end} $ends {
             lassign $pair index previous tail
-            set first [expr {$chain * $total / $count}]
-            set last [expr {($chain + 1) * $total / $count - 1}]
-            foreach inst [lrange $flops $first $last] {
+            set members [concat [list $start] [flatten $leaves $start] [list $end]]
+            foreach inst $members {
                 [$inst findITerm SI] connect $previous
                 set previous [[$inst findITerm QN] getNet]
                 if {$previous eq "NULL"} {
@@ -240,12 +379,9 @@ proc scan::restitch {chains {band 10.8}} {
                     [$inst findITerm QN] connect $previous
                 }
             }
-            set old [$tail getNet]
-            $tail disconnect
-            lappend old_nets $old
-            $tail connect $previous
-            puts "SCAN: chain $index on $clock reordered by leaf, [expr {$last - $first + 1}] flops"
-            incr chain
+            lappend old_nets [$tail getNet]
+            reconnect $tail $previous
+            puts "SCAN: chain $index on $clock reordered by leaf, [llength $members] flops"
         }
     }
 

@@ -17,6 +17,7 @@ LEVELS = {
         "far_edge": ["fakeram_256x128", "fakeram_256x64"],
         "pairs": {"fakeram_256x128": 2},
         "chains": {"clk": 4},
+        "chain_end_um": 10.0,
         "synchronizers": [],
     },
     "iwc": {
@@ -28,6 +29,7 @@ LEVELS = {
         "channel_max_um": 10.0,
         "chains": {"clk": 7, "ring_clk": 1},
         "slice_chains": 32,
+        "chain_end_um": 40.0,
         "synchronizers": [r"sync[^./]*[./]stage\d", r"_reset[./]stage\d"],
     },
 }
@@ -579,7 +581,7 @@ def check_scan(design, masters, settings, target, report):
         for inst in walk:
             on_chain[inst] = index
         roots = {netlist.clock_root(netlist.net_of.get((inst, "CLK"))) for inst in walk}
-        chains[index] = {"flops": len(walk), "slices": passed_slices, "clocks": roots}
+        chains[index] = {"flops": len(walk), "slices": passed_slices, "clocks": roots, "ends": (walk[:1], walk[-1:])}
 
     if not chains:
         return report.item("scan/chains", False, "no chain is stitched from a scan input to a scan output")
@@ -608,6 +610,32 @@ def check_scan(design, masters, settings, target, report):
     lengths = [chain["flops"] for chain in own.values()]
     report.item("scan/chains", not faults, f"{len(chains)} chains, {len(through)} through slices and {len(own)} of this level with {min(lengths, default=0)} to {max(lengths, default=0)} flops"
                 + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+    check_chain_ends(design, masters, own, target, report)
+
+
+# A chain's first flop must stand near its scan input and its last near its scan output, so
+# that neither port wire needs a repeater. The distance is counted along x and y from the
+# port to the middle of the flop. The slice's ports stand at the middle of its pin edge, where
+# about 0.5 flops stand on a square micron, so its 8 ends fit within about 5 um; 10 are
+# allowed. The top's ports stand on the west edge at the hub's middle, 17 to 31 um from the
+# nearest register bands, so its 16 ends need about 33 um; 40 are allowed.
+def check_chain_ends(design, masters, chains, target, report):
+    limit = target["chain_end_um"]
+    far, worst, measured = [], 0.0, 0
+    for index, chain in sorted(chains.items()):
+        for ends, port in zip(chain["ends"], (f"scan_in[{index}]", f"scan_out[{index}]")):
+            if not ends or design["components"][ends[0]]["at"] is None or design["pins"][port]["at"] is None:
+                continue
+            box = box_of(design["components"][ends[0]], masters)
+            x, y = design["pins"][port]["at"]
+            distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+            worst = max(worst, distance)
+            measured += 1
+            if distance > limit:
+                far.append(f"{port} {distance:.1f} um from {ends[0]}")
+    report.item("scan/ends", measured > 0 and not far,
+                f"{measured} chain ends at most {worst:.1f} um from their ports, {limit:g} um allowed"
+                + (f"; {len(far)} too far: {'; '.join(far[:4])}" if far else ""))
 
 
 def main():

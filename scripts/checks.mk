@@ -44,6 +44,10 @@ check-cases:
 	    $(PYTHON) scripts/check_floorplan.py --level iwc --def $(CASES)/floorplan_top/placed.def \
 	        --settings $(CASES)/floorplan_top/settings.tcl --lef $(CASES)/floorplan_top/iwc_slice.lef,\
 	    outline pins/sides slices/pin_edges slices/channels scan/chains)
+	$(call expect_failure,scan_ends,\
+	    $(PYTHON) scripts/check_floorplan.py --level iwc --def $(CASES)/scan_ends/placed.def \
+	        --settings $(CASES)/scan_ends/settings.tcl,\
+	    scan/ends)
 	$(call expect_failure,flow_gate,\
 	    $(PYTHON) scripts/flow_gate.py --build $(CASES)/flow_gate --pending $(CASES)/flow_gate/pending bad,\
 	    flow/bad)
