@@ -62,3 +62,37 @@ check-cases:
 bumps: $(BUILD)/iwc/pdn.odb
 	@python3 scripts/bumps.py $(BUILD)/iwc/pdn.def --update signoff/iwc.toml
 .PHONY: bumps
+
+# UNKNOWN STATUS AFTER A MESH RESET
+# The hub runs as a netlist here, because the register crossings settle their unknowns
+# differently in cells than in RTL. It is synthesized in its own folder with the slices as
+# boxes, and the slices run as RTL. Both resets last their minimum length, a mesh reset alone
+# follows in traffic, and the ring reads the status on every free ring cycle.
+XCHECK_RESET_BUILD = $(DFT_DIR)/xcheck_reset
+XCHECK_RESET_NETLIST ?= $(XCHECK_RESET_BUILD)/iwc/synth.v
+XCHECK_RESET_SLICE = $(filter rtl/iwc_slice% rtl/iwc_sram% rtl/iwc_clock_gate.v,$(XCHECK_RTL))
+XCHECK_RESET_SIM = --simulator "$(SIM) $(SIM_CELL_OPTIONS) $(SIM_TOP) iwc_xcheck_tb"
+XCHECK_RESET_SOURCES = $(XCHECK_BENCH) $(DFT_MODELS) $(XCHECK_RESET_SLICE)
+
+$(XCHECK_RESET_BUILD)/iwc/synth.v: FORCE
+	@$(MAKE) --no-print-directory iwc-synth BUILD=$(XCHECK_RESET_BUILD) iwc_MACRO_SLOW_LIBS= iwc_MACRO_LEFS=
+
+xcheck-reset: dft-cells $(XCHECK_RESET_NETLIST)
+	@mkdir -p $(DFT_DIR)/xcheck
+	@set -o pipefail; $(XCHECK) --name reset $(XCHECK_RESET_SIM) --out $(DFT_DIR)/xcheck/reset \
+	    $(XCHECK_RESET_SOURCES) $(XCHECK_RESET_NETLIST) +status_reads | tee $(DFT_DIR)/xcheck/reset.log
+
+# The bad input takes the ring's reset off the status echo, and both the status and the run
+# must fail.
+XCHECK_ECHO_CASE = $(DFT_DIR)/cases/xcheck_status_echo
+
+xcheck-reset-case: dft-cells
+	@bash $(CASES)/xcheck_status_echo/make_case.sh rtl/iwc_crossing.v $(XCHECK_ECHO_CASE)/rtl/iwc_crossing.v
+	@$(MAKE) --no-print-directory iwc-synth BUILD=$(XCHECK_ECHO_CASE) iwc_MACRO_SLOW_LIBS= iwc_MACRO_LEFS= \
+	    RTL_FILES="$(filter-out rtl/iwc_crossing.v,$(XCHECK_RTL)) $(XCHECK_ECHO_CASE)/rtl/iwc_crossing.v"
+	$(call expect_failure,xcheck_status_echo,\
+	    $(XCHECK) --name reset $(XCHECK_RESET_SIM) --out $(XCHECK_ECHO_CASE)/run \
+	        $(XCHECK_RESET_SOURCES) $(XCHECK_ECHO_CASE)/iwc/synth.v +status_reads,\
+	    unknown/ring_out_data xcheck/reset)
+
+.PHONY: xcheck-reset xcheck-reset-case

@@ -11,6 +11,9 @@ module iwc_xcheck_tb;
   localparam int  LLC_POOL = 16;
   localparam int  CLAIM_POOL = 8;
   localparam int  FIRST_EDGE = 8;
+  localparam int  MESH_RESET_CYCLES = 16;
+  localparam int  RING_RESET_CYCLES = 4;
+  localparam int  MID_RESET_CYCLE = 300;
   localparam bit [2:0] NODE_ID = 3'd5;
 
   // PORTS
@@ -60,6 +63,7 @@ module iwc_xcheck_tb;
   // RANDOM NUMBERS
   bit [31:0] state = 32'h1234_5678;
   bit        idle_x = $test$plusargs("idle_x");
+  bit        status_reads = $test$plusargs("status_reads");
 
   function automatic bit [31:0] next();
     state ^= state << 13;
@@ -78,7 +82,9 @@ module iwc_xcheck_tb;
   // RESET
   // Every input starts unknown. Both resets fall shortly after time zero, and the checks
   // start at the first edge of each clock that samples its reset low. scan_in is never
-  // driven, because the functional mode must not depend on it.
+  // driven, because the functional mode must not depend on it. With +status_reads both
+  // resets last exactly their minimum length, a mesh reset alone of minimum length follows
+  // in traffic, and the ring reads the status on every free ring cycle.
   bit mesh_armed;
   bit ring_armed;
   int mesh_edge = -1;
@@ -99,14 +105,31 @@ module iwc_xcheck_tb;
     ring_in_valid = 1'b0;
     fork
       begin
-        repeat (20) @(posedge clk);
-        #(PERIOD_NS / 2.0) rst_n = 1'b1;
+        if (status_reads) begin
+          #(PERIOD_NS * MESH_RESET_CYCLES);
+          rst_n = 1'b1;
+        end else begin
+          repeat (20) @(posedge clk);
+          #(PERIOD_NS / 2.0) rst_n = 1'b1;
+        end
       end
       begin
-        repeat (5) @(posedge ring_clk);
-        #(RING_PERIOD_NS / 2.0) ring_rst_n = 1'b1;
+        if (status_reads) begin
+          #(RING_PERIOD_NS * RING_RESET_CYCLES);
+          ring_rst_n = 1'b1;
+        end else begin
+          repeat (5) @(posedge ring_clk);
+          #(RING_PERIOD_NS / 2.0) ring_rst_n = 1'b1;
+        end
       end
     join
+    if (status_reads) begin
+      wait (cycle == MID_RESET_CYCLE);
+      #(PERIOD_NS * 0.3);
+      rst_n = 1'b0;
+      #(PERIOD_NS * MESH_RESET_CYCLES);
+      rst_n = 1'b1;
+    end
   end
 
   always @(posedge clk) if (rst_n === 1'b0) mesh_armed <= 1'b1;
@@ -289,9 +312,11 @@ module iwc_xcheck_tb;
 
   // RING
   // Once the node is out of reset, a configuration write and a status read for this node
-  // and a packet for another node go round.
+  // and a packet for another node go round. With +status_reads every other ring cycle
+  // carries a read of the status or one of its counts.
   int ring_edge;
   int ring_forwarded;
+  int status_answers;
   bit [31:0] ring_packets [3];
 
   initial begin
@@ -307,11 +332,17 @@ module iwc_xcheck_tb;
       ring_edge <= -1;
     end else begin
       ring_edge <= ring_edge + 1;
-      if (ring_out_valid === 1'b1)
+      if (ring_out_valid === 1'b1) begin
         ring_forwarded++;
+        if (ring_out_data[31] === 1'b1 && ring_out_data[23:16] >= 8'h10 && ring_out_data[23:16] <= 8'h14)
+          status_answers++;
+      end
       if (ring_edge >= 4 && ring_edge < 10 && ring_edge % 2 == 0) begin
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_packets[(ring_edge - 4) / 2];
+      end else if (status_reads && ring_edge >= 2) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= {1'b0, NODE_ID, 1'b0, 3'b000, 8'h10 + 8'(ring_edge % 5), 16'(next())};
       end
     end
   end
@@ -321,10 +352,10 @@ module iwc_xcheck_tb;
   initial begin
     bit quiet;
     repeat (CYCLES) @(posedge clk);
-    $display("XCHECK traffic: %0d credits, %0d writes, %0d write-updates, %0d claims, %0d recall acks, %0d ring packets",
-             credits_received, writes_sent, write_updates, claims, acks, ring_forwarded);
+    $display("XCHECK traffic: %0d credits, %0d writes, %0d write-updates, %0d claims, %0d recall acks, %0d ring packets, %0d status reads",
+             credits_received, writes_sent, write_updates, claims, acks, ring_forwarded, status_answers);
     quiet = credits_received < 10 || writes_sent < WRITES / 2 || write_updates == 0 || claims == 0 || acks < 2
-            || ring_forwarded < 3;
+            || ring_forwarded < 3 || (status_reads && status_answers < 40);
     foreach (unknown_count[name])
       $display("XCHECK count %s %0d", name, unknown_count[name]);
     if (unknown_samples > 0)
