@@ -1230,6 +1230,82 @@ module iwc_tb;
     drain("own line");
   endtask
 
+  // Class limits of 5 add up past the 8 claim table entries. Eight held claims fill the table of one slice,
+  // five of class 0 and three of class 1, and a class-0 write to an owned line waits behind the oldest of them in
+  // its stream while the line is recalled. The acknowledge must not wait for the table. The claim made again
+  // waits for a free entry with its class below its limit, and then goes ahead of a parked new claim.
+  task automatic withdraw_full_table(bit [39:0] base);
+    string     where;
+    bit [39:0] held[8];
+    bit [39:0] x;
+    bit [39:0] class_one_miss;
+    bit [39:0] class_zero_miss;
+    longint    recall_cycle;
+    int        slice;
+    int        guard;
+    slice = random.range(0, 7);
+    where = $sformatf("withdraw with a full claim table in slice %0d", slice);
+    ring_write(REG_CLASS_MAP_LO, 16'h5500);
+    ring_write(REG_CLAIM_LIMIT, 16'h0005);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0005);
+    ring_settle();
+
+    x = slice_line(base, slice, 8);
+    class_one_miss = slice_line(base, slice, 9);
+    class_zero_miss = slice_line(base, slice, 10);
+    own_line(x, 0);
+    ha_hold_line[x] = 1;
+    ha_hold_line[class_one_miss] = 1;
+    ha_hold_line[class_zero_miss] = 1;
+    for (int i = 0; i < 8; i++) begin
+      held[i] = slice_line(base, slice, i);
+      ha_hold_line[held[i]] = 1;
+      send_full(i < 5 ? i % 4 : 4 + i % 4, held[i]);
+    end
+    foreach (held[i])
+      wait_claim(held[i], where);
+    send(0, x, random.line_data(), random.byte_enables());
+    send_full(7, class_one_miss);
+    cycles(40);
+
+    // the acknowledge leaves while the table is full
+    recall_cycle = cycle;
+    ha_recall_queue.push_back(x);
+    guard = 0;
+    while ((ha_recalls.size() > 0 || ha_recall_queue.size() > 0) && guard < 300) begin
+      cycles(1);
+      guard++;
+    end
+    if (ha_recalls.size() > 0 || ha_recall_queue.size() > 0)
+      model.fail($sformatf("%s: recall of line %h waits for a claim table entry", where, x));
+    send_full(1, class_zero_miss);
+    cycles(100);
+    if (claimed_since(x, recall_cycle) || claimed_since(class_one_miss, recall_cycle))
+      model.fail($sformatf("%s: a claim request left while all 8 entries were open", where));
+
+    // a class-1 grant frees an entry that class 0, at its limit, must leave to class 1
+    ha_hold_line.delete(held[5]);
+    wait_claimed(class_one_miss, recall_cycle, where);
+    cycles(60);
+    if (claimed_since(x, recall_cycle) || claimed_since(class_zero_miss, recall_cycle))
+      model.fail($sformatf("%s: class 0 made a sixth claim against its limit of 5", where));
+
+    // a class-0 grant: the claim made again goes ahead of the parked class-0 miss
+    ha_hold_line.delete(held[0]);
+    wait_claimed(x, recall_cycle, where);
+    cycles(60);
+    if (claimed_since(class_zero_miss, recall_cycle))
+      model.fail($sformatf("%s: the parked miss of line %h took an entry while the table was full again", where,
+                           class_zero_miss));
+
+    ha_hold_line.delete();
+    drain(where);
+    ring_write(REG_CLASS_MAP_LO, 16'h0000);
+    ring_write(REG_CLAIM_LIMIT, 16'h0008);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0008);
+    ring_settle();
+  endtask
+
   task automatic test_recall();
     bit [39:0] base;
     bit [39:0] x;
@@ -1322,6 +1398,8 @@ module iwc_tb;
         ha_hold_line.delete(y);
         drain("withdraw under each recall ID");
       end
+
+    withdraw_full_table(base + 40'h10000);
 
     // withdraw racing the commit: recall of a lone hit at each offset
     x = base + 40'd200;
@@ -1560,6 +1638,22 @@ module iwc_tb;
     drain("after the mesh reset");
     expect_register(REG_PARITY, 16'h0000, "parity arm after a mesh reset");
     check_status("after the mesh reset");
+
+    // A mesh reset at each offset from the arm's arrival at the node. The image that holds the arm leaves on
+    // the next ring edge and reaches the mesh before or during the reset, so no write after it may be flipped.
+    for (int offset = 0; offset < 42; offset += 3) begin
+      slice = random.range(0, 7);
+      ring_write_arrived(REG_PARITY, 16'(1 << slice));
+      while (cycle - ring_arrival_cycle < offset)
+        cycles(1);
+      mesh_reset();
+      wait_credits("arm across a mesh reset");
+      for (int i = 0; i < 3; i++)
+        send(i, slice_line(base + 40'h20000 + 40'(offset * 64), slice, i), random.line_data(), '1);
+      drain($sformatf("arm across a mesh reset at offset %0d", offset));
+      expect_register(REG_PARITY, 16'h0000, "arm across a mesh reset");
+    end
+    check_status("arms across mesh resets");
 
     // port protocol errors
     for (int i = 0; i < 5; i++)
