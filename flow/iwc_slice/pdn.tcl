@@ -64,6 +64,44 @@ foreach via [[ord::get_db_block] getVias] {
     }
 }
 puts "PDN: $trimmed via definitions with M4 shapes cut to a legal height"
+
+# PIN PIECES
+# The top's M7 straps cross each M6 pin every 5.4 um, VSS from 4.496 um and VDD from 5.328 um
+# off the west edge. Each pin is cut into pieces centred under those straps, because the top's
+# drop analysis draws a hardened block's current from the middle of each pin shape. With one
+# shape a stripe that point sat on the slice's centre line, up to 4.3 um of 0.576 um pin from
+# the nearest strap, which alone cost the top 23 mV (runs, Top routing, run 18).
+set strap_pitch 5.4
+set first_strap {VSS 4.496 VDD 5.328}
+set pieces 0
+foreach net {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    set stripes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend stripes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set pitch [flow::dbu $strap_pitch]
+    set first [flow::dbu [dict get $first_strap $net]]
+    foreach stripe $stripes {
+        lassign $stripe layer x0 y0 x1 y1
+        set edges [list $x0]
+        for {set centre $first} {$centre + $pitch <= $x1} {incr centre $pitch} {
+            set edge [expr {$centre + $pitch / 2}]
+            if {$edge > $x0 && $edge < $x1} { lappend edges $edge }
+        }
+        lappend edges $x1
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $left $y0 $right $y1
+            $bpin setPlacementStatus FIRM
+            incr pieces
+        }
+    }
+}
+puts "PDN: supply pins cut into $pieces pieces"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
