@@ -26,6 +26,7 @@ include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/dft.mk
 -include scripts/flat.mk
+-include eco/rev120.mk
 
 clean:
 	rm -rf $(BUILD)/*
