@@ -68,3 +68,45 @@ equiv-cases:
 	@echo "swapped_gate: failed as planted"
 
 .PHONY: equiv equiv-cases $(EQUIV_LEVELS:%=equiv-%)
+
+# 1.20 GHZ REVISION
+# Each round's netlist is proved equal to the frozen base netlist (the eco stage), register by
+# register and with the test controls free, so that the scan chains are compared too. The top
+# reads the slices as boxes, by the pins of their timing views.
+iwc_slice_REV120_EQUIV_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
+iwc_REV120_EQUIV_LIBS = $(SLOW_LIBS) $(SLICE_VIEWS)/iwc_slice_slow.lib
+quoted_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+comma := ,
+
+# $(1) level, $(2) round netlist, $(3) folder
+define equiv_rev120_run
+@set -e; mkdir -p $(3); folder=$$(realpath $(3)); \
+	test -f "$(BUILD)/$(1)/eco.v" || { echo "equiv $(1): no base netlist $(BUILD)/$(1)/eco.v"; exit 1; }; \
+	test -f "$(2)" || { echo "equiv $(1): no netlist $(2)"; exit 1; }; \
+	base=$$(realpath $(BUILD)/$(1)/eco.v); netlist=$$(realpath $(2)); \
+	echo "equiv $(1): $$netlist against $$base"; \
+	cd $$folder; rm -rf in; mkdir in; cp $$base in/base.v; cp $$netlist in/net.v; \
+	printf '%s\n' "input_paths: ['in/base.v', 'in/net.v']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+	    "liberty_files: $(call quoted_list,$($(1)_REV120_EQUIV_LIBS))" "registers: paired" \
+	    "clock: $(call quoted_list,$($(1)_EQUIV_CLOCKS))" $(if $(word 2,$($(1)_EQUIV_CLOCKS)),"control_rule: off") \
+	    "budget_wall_s: $(EQUIV_WALL)" "threads: $(THREADS)" "report_json: report.json" "log_file: eqcheck.log" > job.yaml; \
+	status=0; /usr/bin/time -f '%e s %M kB' -o time.txt $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; \
+	case $$status in 0) result="equal";; 1) result="not equal";; 2) result="no answer";; \
+	    3) result="netlist refused";; 4) result="job refused";; *) result="checker failed";; esac; \
+	{ echo "netlist $$netlist"; echo "frozen $$base"; \
+	  grep -hE 'Found difference|Verdict:' run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-600; \
+	  echo "$$(tail -1 time.txt), exit $$status"; echo "equiv $(1): $$result"; } > verdict.txt; \
+	cat verdict.txt; exit $$status
+endef
+
+$(EQUIV_LEVELS:%=equiv-rev120-%-round1) $(EQUIV_LEVELS:%=equiv-rev120-%-round2) $(EQUIV_LEVELS:%=equiv-rev120-%-round3): \
+equiv-rev120-%:
+	$(call equiv_rev120_run,$(firstword $(subst -round, ,$*)),$(BUILD)/$(subst -round,/rev120_round,$*).v,$(BUILD)/equiv/rev120/$(subst -round,_round,$*))
+
+# Every round of the level, from the first.
+$(EQUIV_LEVELS:%=equiv-rev120-%): equiv-rev120-%:
+	@rounds="$(call rev120_rounds,$*)"; test -n "$$rounds" || { echo "equiv rev120 $*: no rounds in eco/"; exit 1; }; \
+	for round in $$rounds; do $(MAKE) --no-print-directory equiv-rev120-$*-round$$round || exit 1; done
+
+equiv-rev120: $(EQUIV_LEVELS:%=equiv-rev120-%)
+.PHONY: equiv-rev120 $(EQUIV_LEVELS:%=equiv-rev120-%) $(foreach round,1 2 3,$(EQUIV_LEVELS:%=equiv-rev120-%-round$(round)))
