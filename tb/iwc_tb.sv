@@ -27,6 +27,8 @@ module iwc_tb;
   localparam int OWNED_CREDIT_LIMIT = 9;
   localparam int OWNED_PATH_CYCLES = 6;
   localparam int PUSH_DELAY = 7;
+  localparam real RANDOM_RATE_LOW = 94.0;
+  localparam real RANDOM_RATE_HIGH = 96.5;
 
   // PORTS
 
@@ -1072,6 +1074,9 @@ module iwc_tb;
     bit [39:0] order[$];
     int j;
     int set_use[bit [7:0]];
+    bit [39:0] by_slice[8][$];
+    int choices[$];
+    int last;
     real rate;
 
     // cold start
@@ -1117,6 +1122,40 @@ module iwc_tb;
     drain("random spread");
     rate = meter_rate();
     figure("random_rate_pct", rate);
+    if (rate < RANDOM_RATE_LOW || rate > RANDOM_RATE_HIGH)
+      model.fail($sformatf("random spread traffic runs at %.1f%%, the specification gives %.1f%% to %.1f%%", rate,
+                           RANDOM_RATE_LOW, RANDOM_RATE_HIGH));
+
+    // the same lines in random order with no two writes in a row to one slice
+    for (int s = 0; s < 8; s++)
+      by_slice[s].delete();
+    foreach (pool[i])
+      by_slice[slice_of(pool[i])].push_back(pool[i]);
+    order.delete();
+    last = -1;
+    forever begin
+      choices.delete();
+      for (int s = 0; s < 8; s++)
+        if (s != last && by_slice[s].size() > 0)
+          choices.push_back(s);
+      if (choices.size() == 0)
+        break;
+      last = choices[random.range(0, choices.size() - 1)];
+      j = random.range(0, by_slice[last].size() - 1);
+      order.push_back(by_slice[last][j]);
+      by_slice[last].delete(j);
+    end
+    meter_start();
+    foreach (order[i]) begin
+      send_full(random.range(0, 15), order[i]);
+      wait_queue(24);
+    end
+    drain("spread without repeats");
+    rate = meter_rate();
+    figure("spread_rate_pct", rate);
+    if (rate < 99.95)
+      model.fail($sformatf("random spread traffic with no two writes in a row to one slice runs at %.2f%%, the specification requires one write a cycle",
+                           rate));
     if (claims != claims_before)
       model.fail($sformatf("%0d claims while rewriting owned lines that fit their sets", claims - claims_before));
 
