@@ -57,6 +57,26 @@ check-cases:
 
 .PHONY: check-floorplan check-floorplan-iwc_slice check-floorplan-iwc check-slvt check-cases
 
+# CLOCK REPORT
+# Clock arrivals by register group, the skew between groups that exchange data, the slices'
+# clock pins, slack and hold buffers by capture group and the cells by kind, of one top
+# database, in one session a corner. A database beside its SPEF is timed on it.
+CLOCK_STAGE ?= eco
+CLOCK_DB ?= $(BUILD)/iwc/$(CLOCK_STAGE).odb
+CLOCK_DIR ?= $(BUILD)/checks/clock
+
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "clock report: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in slow fast; do \
+	    report=$(CLOCK_DIR)/$(basename $(notdir $(CLOCK_DB)))_$$corner; \
+	    $(call level_env,iwc) CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$$report.txt \
+	        $(STA_RUN) scripts/clock_report.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	    cat $$report.txt; echo; \
+	done
+
+.PHONY: clock-report
+
 # SUPPLY FEED POINTS
 # Writes the [power] sources of signoff/iwc.toml from the top's power grid.
 bumps: $(BUILD)/iwc/pdn.odb
