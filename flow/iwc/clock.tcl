@@ -9,6 +9,22 @@ set max_skew 10
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew $max_skew -sink_clustering_enable
 
+# SLICE CLOCK PINS
+# A slice launches its push data from registers at the early end of its view's insertion
+# delay (204 ps against 283 at the slow corner), so on the balanced tree the capture
+# registers missed hold by up to 31.5 ps at the fast corner, and hold repair put 5,625
+# buffers in front of them (runs, Top clock tree). Each slice's clock pin is delayed instead,
+# by two buffers beside it, about 75 ps at the slow corner and 50 at the fast one. The slice
+# inputs had 72 ps of hold slack at the fast corner, and keep 31.
+set slice_delay 2
+foreach slice [flow::insts_of iwc_slice] {
+    for {set step 0} {$step < $slice_delay} {incr step} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$slice getName]/clk] \
+            -buffer_name clock_slice_delay -net_name clock_slice_delay
+    }
+}
+detailed_placement
+
 # SCAN ORDER
 scan::restitch $scan_chains
 
