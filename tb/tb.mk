@@ -28,7 +28,24 @@ TB_RUN_crossing := +test=crossing +seed=8
 TB_RUN_mixed    := +test=random +seed=9
 TB_RUN_slices   := +test=slices +seed=10
 
-.PHONY: bench bench-sim bench-build
+# SLICE BENCH
+# The slice's own directed bench runs beside the top's.
+SLICE_TB_TOP     := iwc_slice_tb
+SLICE_TB_SOURCES := tb/iwc_slice_tb.sv
+SLICE_TB_RTL      = $(foreach file,$(TB_RTL),$(if $(filter iwc_slice% iwc_sram% iwc_clock_gate.v,$(notdir $(file))),$(file)))
+SLICE_TB_RUNS    := hits miss sameline recall withdraw parity random narrow setorder
+
+SLICE_TB_RUN_hits     := +test=hits +seed=1
+SLICE_TB_RUN_miss     := +test=miss +seed=2
+SLICE_TB_RUN_sameline := +test=sameline +seed=3
+SLICE_TB_RUN_recall   := +test=recall +seed=4
+SLICE_TB_RUN_withdraw := +test=withdraw +seed=5
+SLICE_TB_RUN_parity   := +test=parity +seed=6
+SLICE_TB_RUN_random   := +test=random +seed=7
+SLICE_TB_RUN_narrow   := +test=narrow +seed=8
+SLICE_TB_RUN_setorder := +test=setorder +seed=9
+
+.PHONY: bench bench-sim bench-build bench-slice
 
 # VERILATOR
 
@@ -47,16 +64,38 @@ $(TB_DIR)/runs/%.log: $(TB_BINARY)
 	$(TB_BINARY) $(TB_RUN_$*) +period_ns=$(TB_PERIOD) > $@.tmp 2>&1; true
 	mv $@.tmp $@
 
-bench: $(foreach run,$(TB_RUNS),$(TB_DIR)/runs/$(run).log)
-	@$(call tb_report,$(TB_DIR)/runs)
+SLICE_TB_BINARY := $(TB_DIR)/slice_verilator/V$(SLICE_TB_TOP)
+
+$(SLICE_TB_BINARY): $(SLICE_TB_SOURCES) $(TB_MODELS) $(SLICE_TB_RTL)
+	mkdir -p $(TB_DIR)/slice_verilator
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(SLICE_TB_TOP) -Mdir $(TB_DIR)/slice_verilator $(SLICE_TB_SOURCES) $(TB_MODELS) $(SLICE_TB_RTL) \
+	  > $(TB_DIR)/slice_verilator.log 2>&1 || (tail -40 $(TB_DIR)/slice_verilator.log; exit 1)
+
+$(TB_DIR)/slice_runs/%.log: $(SLICE_TB_BINARY)
+	mkdir -p $(TB_DIR)/slice_runs
+	$(SLICE_TB_BINARY) $(SLICE_TB_RUN_$*) +period_ns=$(TB_PERIOD) > $@.tmp 2>&1; true
+	mv $@.tmp $@
+
+TOP_LOGS   = $(foreach run,$(TB_RUNS),$(TB_DIR)/runs/$(run).log)
+SLICE_LOGS = $(foreach run,$(SLICE_TB_RUNS),$(TB_DIR)/slice_runs/$(run).log)
+
+bench: $(TOP_LOGS) $(SLICE_LOGS)
+	@status=0; \
+	$(call tb_report,$(TB_DIR)/runs,$(TB_RUNS),) || status=1; \
+	$(call tb_report,$(TB_DIR)/slice_runs,$(SLICE_TB_RUNS),slice/) || status=1; \
+	exit $$status
+
+bench-slice: $(SLICE_LOGS)
+	@$(call tb_report,$(TB_DIR)/slice_runs,$(SLICE_TB_RUNS),slice/)
 
 # A run passes when its last line is BENCH PASS. Lines that begin with "- " and warnings are the simulator's own trailer.
-tb_report = status=0; for run in $(TB_RUNS); do \
+tb_report = (status=0; for run in $(2); do \
 	  result=$$(grep -v -e '^- ' -e ': warning: ' $(1)/$$run.log | tail -1); \
-	  printf '%-10s %s\n' $$run "$$result"; \
-	  grep -h '^FIGURE' $(1)/$$run.log | sed 's/^/           /'; \
+	  printf '%-15s %s\n' $(3)$$run "$$result"; \
+	  grep -h '^FIGURE' $(1)/$$run.log | sed 's/^/                /'; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+	done; exit $$status)
 
 # FOUR-STATE SIMULATOR
 
@@ -67,4 +106,4 @@ $(TB_DIR)/sim/%.log: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL)
 	mv $@.tmp $@
 
 bench-sim: $(foreach run,$(TB_RUNS),$(TB_DIR)/sim/$(run).log)
-	@$(call tb_report,$(TB_DIR)/sim)
+	@$(call tb_report,$(TB_DIR)/sim,$(TB_RUNS),)
