@@ -248,6 +248,32 @@ Each write becomes globally visible when it commits. The block commits writes of
 
 A write to a line that the block owns returns its credit at most 9 cycles after it was accepted, when nothing else is contending for its slice, the commit queue or the LLC credits. The path is 6 cycles long: port register (edge 0), dispatch register (1), slice input (2), tag read and match (3), decision and ready report (4), commit (5), credit register (6). A write to a line that the block does not own holds its credit for the claim round trip, at least 14 cycles with a home agent that grants at once.
 
+Write rate
+----------
+
+The block accepts one write a cycle. Full-line writes to owned lines keep that rate whenever no two consecutive writes go to the same slice, in any order of slices otherwise. Sequential lines rotate through all eight slices and so keep full rate. Random traffic, in which each write goes to any slice with equal chance, loses about 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic, full-line writes to owned lines
+     - rate, % of one write a cycle
+     - bench figure
+   * - sequential lines
+     - 100.0
+     - ``write_rate_pct``
+   * - random order, no two consecutive writes to one slice
+     - 100.0
+     - ``spread_rate_pct``
+   * - random order of 1,024 lines, each slice equally likely, 2,048 writes
+     - 94.0 to 96.5
+     - ``random_rate_pct``
+   * - one slice alone
+     - 50.0
+     - ``slice_rate_pct``
+
+Random traffic loses its rate in two places. A slice decides one write every two cycles, so a write that follows a write to the same slice waits a cycle in the slice and returns its credit a cycle late. Dispatch holds two slot credits for each slice, so a third write to one slice among four consecutive writes waits at the head of the ingress FIFO for a slot, and every later write waits behind it because dispatch is in order. The posted pool covers the credit loop of 8 to 9 cycles with only 1 or 2 to spare, so these delays reach ``iw_credit`` as soon as a few of them add up. Neither depends on PENDING_ENTRIES, because writes to owned lines never park.
+
 Write-updates
 -------------
 
@@ -270,6 +296,10 @@ The home agent takes a line back with a recall. The block answers every recall w
 * A recall of an owned line whose write is ready but not yet committed withdraws that write's ready report. The line keeps only the withdrawn write's bytes: it becomes partial with that write's byte enables, or stays whole if the write was a full line. The line loses ownership, the recall is acknowledged, and the line claims again. The write commits after the new grant, in its stream's order.
 * A recall of an owned line with nothing pending invalidates the line and is acknowledged.
 * Writes parked on a recalled line miss on replay and claim again.
+
+Each slice has a claim table of 8 entries, one for each open claim, shared by the four classes. ``claim_limit[c]`` caps the open claims of class c in one slice but reserves no entry, so the limits may add up to more than 8 (the defaults add up to 32). A claim starts only when its class is below its limit and the table has a free entry. Otherwise the write parks until grants free what it lacks. An entry is freed when its grant is taken.
+
+A withdraw never waits for the claim table. The acknowledge leaves when the withdraw has settled, even with all 8 entries open. The line keeps its way and the withdrawn write's bytes, and claims again as soon as the table has a free entry and the write's class is below its limit. That claim goes ahead of every parked and new write of the slice, and its class counts it like any other. This cannot deadlock, because every open claim is sent, the home agent grants it without waiting for anything from this block, and no acknowledge waits for a table entry.
 
 The home agent must keep a grant and a recall of one line in the order it sends them. It serves a claim of a line only when no recall of that line is outstanding, because a withdraw sends the acknowledge and the new claim together and the mesh does not order them. A grant that arrives for a line that was recalled while its claim was open makes the line owned again.
 
@@ -299,6 +329,8 @@ Ordering cases
      - the new mask applies to victims chosen after it lands; lines outside the new mask stay valid and can hit; claims in flight complete
    * - a claim-limit change with claims open
      - open claims stay; a class at or over its new limit starts no claim until it is below it
+   * - a withdraw with the claim table full or its class at its limit
+     - acknowledged at once; the claim made again waits for a free entry with its class below its limit, then goes ahead of new claims
    * - a way mask of zero
      - read as all ways; sets the error status bit ``mask_zero``
    * - a claim limit of zero
@@ -356,6 +388,7 @@ From the first rising ``clk`` edge after ``rst_n`` is asserted, and for as long 
 * While ``ring_rst_n`` is low the node forwards nothing and drives ``ring_out_valid`` low. A packet on ``ring_in`` is taken from rising ``ring_clk`` edge 3 after ``ring_rst_n`` is sampled high. A ring reset alone sends the default register image to the mesh side in one transfer once it ends.
 * Each reset clears only its own side of a crossing, and the crossing recovers from either side alone.
 * After scan shift both resets must be applied, because the ring registers then hold shifted data.
+* At power-up both resets are asserted together, or ``ring_rst_n`` first, with both clocks running. The ring reset sets the status crossing's echo, so the mesh side leaves a minimum-length reset with a known echo and the first status reads return known values.
 
 A mesh reset of this block alone is signalled to its link partners, which must then do the following.
 
@@ -420,7 +453,7 @@ A write to this node (bit 31 low, node ID equal to ``ring_node_id``) updates the
      - ``parity_inject``
      - rw
      - 0x0000
-     - bit s arms a parity flip on the next data write of slice s; the node clears the bit once it is delivered
+     - bit s arms a parity flip on the next data write of slice s; the node clears the bit as the image that holds it leaves for the mesh
    * - 0x10
      - ``error_status``
      - ro
@@ -449,7 +482,7 @@ A write to this node (bit 31 low, node ID equal to ``ring_node_id``) updates the
 
 ``error_status`` bits: 0 ``misaligned``, 1 ``no_credit``, 2 ``extra_credit``, 3 ``stray_grant``, 4 ``mask_zero``, 5 ``limit_zero``, 15:8 parity error of slice 0 to 7. The status and counts are cleared by ``rst_n`` and live on the mesh side. The ring node holds a copy that the mesh side refreshes in one transfer whenever it changes, so a read returns a value at most 16 ``clk`` plus 8 ``ring_clk`` cycles old.
 
-A write to a configuration register reaches the mesh copies in one transfer of the whole image, at most 8 ``ring_clk`` plus 8 ``clk`` cycles after the packet arrived at the node. Writes that the slices decide before it lands use the old value. The parity flip is made on byte 0's parity bit of the next data write of the slice after the arm lands.
+A write to a configuration register reaches the mesh copies in one transfer of the whole image, at most 8 ``ring_clk`` plus 8 ``clk`` cycles after the packet arrived at the node. Writes that the slices decide before it lands use the old value. The parity flip is made on byte 0's parity bit of the next data write of the slice after the arm lands. Each arm is sent once and flips at most one write. A mesh reset drops an arm that has landed but not yet flipped a write, and an image that reaches the mesh while ``rst_n`` is low is dropped with its arms, so an arm that meets a mesh reset may flip no write at all.
 
 Slice ports
 -----------
