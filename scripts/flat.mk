@@ -77,4 +77,14 @@ flat-cases:
 	    || { echo "flat_spef_net: the dropped net's driver is not named"; exit 1; }
 	@echo "flat_spef_net: failed as planted (annotation)"
 
-.PHONY: flat-timing flat-cases
+# REVISIONS
+# A revision is timed from its own netlists and parasitics at its own period, into a folder of
+# its own.
+FLAT_REVISIONS := rev120
+rev120_FLAT_PERIOD_PS = $(REV120_PERIOD_PS)
+
+$(FLAT_REVISIONS:%=flat-timing-%): flat-timing-%:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat/$* FLAT_STAGE=$* FLAT_TOP_STAGE=$* \
+	    MESH_PERIOD_PS=$($*_FLAT_PERIOD_PS)
+
+.PHONY: flat-timing flat-cases $(FLAT_REVISIONS:%=flat-timing-%)

@@ -73,7 +73,14 @@ verdict spef [expr {[llength $slices] && ($trial || [file exists $::env(TOP_SPEF
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-record clk_period_ns [ns [get_property [get_clocks clk] period]]
+set period [get_property [get_clocks clk] period]
+record clk_period_ns [ns $period]
+
+# A revision is timed at its own mesh period, which must reach the constraints.
+if {$mode eq "func" && [info exists ::env(MESH_PERIOD_PS)]} {
+    verdict period [expr {abs($period - $::env(MESH_PERIOD_PS)) < 0.05}] \
+        "clk at [ns $period] ns, [ns $::env(MESH_PERIOD_PS)] ns asked"
+}
 
 # ANNOTATION
 # Drivers of nets without loads (unused adder and SRAM outputs) have no wires to extract and are
