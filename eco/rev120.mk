@@ -118,18 +118,26 @@ rev120-checks: $(BUILD)/iwc_slice/rev120.odb $(BUILD)/iwc/rev120.odb $(REV120_SL
 	exit $$failed
 
 # BAD INPUTS
-# A list padded past the budget, and one with a line that is not understood, must both fail.
-rev120-cases: $(BUILD)/iwc_slice/rev120_round1.odb
+# A list padded past the budget and one with a line that is not understood must fail the
+# budget, and a slice layout with one SRAM moved and one grid strap gone the frozen check.
+rev120-cases: $(BUILD)/iwc_slice/rev120.odb
 	@mkdir -p $(BUILD)/rev120/cases
 	@list=$(BUILD)/iwc_slice/rev120_round1.touched; cells=$$(sed -n 's/.*, \([0-9]*\) standard cells before$$/\1/p' $$list); \
 	{ cat $$list; seq 1 $$((cells / 20)) | sed 's/^/planted_/; s/$$/  added  BUFx2_ASAP7_75t_R/'; } > $(BUILD)/rev120/cases/over_budget.touched; \
 	{ cat $$list; echo "planted_cell resized"; } > $(BUILD)/rev120/cases/unreadable.touched
-	@for case in over_budget unreadable; do \
-	    if $(PYTHON) eco/budget.py $(BUILD)/rev120/cases/$$case.touched > $(BUILD)/rev120/cases/$$case.log 2>&1; then \
-	        echo "$$case: the budget check passed a bad input"; cat $(BUILD)/rev120/cases/$$case.log; exit 1; fi; \
-	    grep -q "^FAIL  eco_budget/" $(BUILD)/rev120/cases/$$case.log \
-	        || { echo "$$case: no failing item"; cat $(BUILD)/rev120/cases/$$case.log; exit 1; }; \
-	    echo "$$case: failed as planted ($$(grep -h '^FAIL' $(BUILD)/rev120/cases/$$case.log))"; \
+	@sed -e '0,/fakeram_[^ ]* + FIXED ( /s/\(fakeram_[^ ]* + FIXED ( \)\([0-9]*\)/\1\21/' -e '0,/^      NEW M5 /{/^      NEW M5 /d}' \
+	    $(BUILD)/iwc_slice/rev120.def > $(BUILD)/rev120/cases/moved.def
+	@for case in over_budget unreadable moved; do \
+	    case $$case in \
+	        moved) command="$(PYTHON) eco/frozen.py --level iwc_slice $(BUILD)/iwc_slice/eco.def $(BUILD)/rev120/cases/moved.def"; \
+	            items="frozen/iwc_slice/macros frozen/iwc_slice/grid";; \
+	        *) command="$(PYTHON) eco/budget.py $(BUILD)/rev120/cases/$$case.touched"; items="eco_budget/";; \
+	    esac; \
+	    if $$command > $(BUILD)/rev120/cases/$$case.log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; cat $(BUILD)/rev120/cases/$$case.log; exit 1; fi; \
+	    for item in $$items; do grep -q "^FAIL  $$item" $(BUILD)/rev120/cases/$$case.log \
+	        || { echo "$$case: $$item did not fail"; cat $(BUILD)/rev120/cases/$$case.log; exit 1; }; done; \
+	    echo "$$case: failed as planted"; grep -h "^FAIL" $(BUILD)/rev120/cases/$$case.log; \
 	done
 
 # TOUCHED LISTS
