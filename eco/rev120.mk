@@ -149,3 +149,12 @@ rev120-lists: $(BUILD)/iwc_slice/rev120.odb $(BUILD)/iwc/rev120.odb
 	@wc -l eco/touched/*.touched
 
 .PHONY: rev120-checks rev120-cases rev120-lists
+
+# HAND-OFF
+HANDOFF_REVISIONS += rev120
+rev120_STAGE := rev120
+rev120_iwc_slice_HANDOFF = $(call handoff_inputs,iwc_slice,rev120,$(REV120_SLICE_VIEWS))
+rev120_iwc_HANDOFF = $(call handoff_inputs,iwc,rev120,$(REV120_TOP_VIEWS))
+$(eval $(call handoff_sdc_rules,iwc_slice,rev120,MESH_PERIOD_PS=$(REV120_PERIOD_PS)))
+$(eval $(call handoff_sdc_rules,iwc,rev120,MESH_PERIOD_PS=$(REV120_PERIOD_PS) $(rev120_top_libs)))
+handoff: $(rev120_iwc_slice_HANDOFF) $(rev120_iwc_HANDOFF)

@@ -253,15 +253,42 @@ iwc-views: $(TOP_VIEWS)/iwc.lef
 .PHONY: iwc-views
 
 # HAND-OFF
-# GDS, abstract, timing views at three corners, netlist, SPEF and constraints of each level,
-# from the database that sign-off reads.
+# For each revision and level, in HANDOFF/REVISION/LEVEL: GDS, abstract, timing views at three
+# corners, netlist, SPEF and the constraints of each mode, from the database that sign-off
+# reads. Files take the level's name in place of the stage's.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(BUILD)/$(1)/eco.gds $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef $($(1)_SDC) \
-    $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typical.lib
-handoff: iwc_slice-gds iwc-gds iwc_slice-views iwc-views
+HANDOFF_MODES := func shift
+HANDOFF_REVISIONS := base
+base_STAGE := eco
+
+# The constraints of each mode are written as sign-off reads them, with the tree built and the
+# port budgets counted from its mean arrival on the extracted wires.
+# $(1) level, $(2) stage, $(3) environment of the session
+define handoff_sdc_rules
+$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/sdc/$(2)_$(mode).sdc): $(BUILD)/$(1)/sdc/$(2)_%.sdc: \
+    $(BUILD)/$(1)/$(2).odb flow/handoff_sdc.tcl $($(1)_SDC)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@$(call level_env,$(1)) $(3) SIGNOFF_MODE=$$* HANDOFF_STAGE=$(2) HANDOFF_SDC=$$@ \
+	    $(PNR) flow/handoff_sdc.tcl > $(BUILD)/$(1)/logs/sdc_$(2)_$$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/sdc_$(2)_$$*.log; exit 1; }
+	@grep -h "^HANDOFF" $(BUILD)/$(1)/logs/sdc_$(2)_$$*.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level),eco)))
+
+# $(1) level, $(2) stage, $(3) folder of the views
+handoff_inputs = $(BUILD)/$(1)/$(2).gds $(BUILD)/$(1)/$(2).v $(BUILD)/$(1)/$(2).spef \
+    $(3)/$(1).lef $(foreach corner,slow typical fast,$(3)/$(1)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/sdc/$(2)_$(mode).sdc)
+base_iwc_slice_HANDOFF = $(call handoff_inputs,iwc_slice,eco,$(SLICE_VIEWS))
+base_iwc_HANDOFF = $(call handoff_inputs,iwc,eco,$(TOP_VIEWS))
+
+# A revision adds itself to HANDOFF_REVISIONS and its files to the prerequisites.
+handoff: $(base_iwc_slice_HANDOFF) $(base_iwc_HANDOFF)
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/iwc_slice $(HANDOFF)/iwc
-	@cp $(call handoff_files,iwc_slice,$(SLICE_VIEWS)) $(HANDOFF)/iwc_slice/
-	@cp $(call handoff_files,iwc,$(TOP_VIEWS)) $(HANDOFF)/iwc/
-	@ls -l $(HANDOFF)/iwc_slice $(HANDOFF)/iwc
+	@$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
+	    mkdir -p $(HANDOFF)/$(revision)/$(level) && \
+	    for file in $($(revision)_$(level)_HANDOFF); do \
+	        cp $$file $(HANDOFF)/$(revision)/$(level)/$$(basename $$file | sed 's/^$($(revision)_STAGE)/$(level)/'); \
+	    done &&)) true
+	@ls -l $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(HANDOFF)/$(revision)/$(level)))
 .PHONY: handoff
