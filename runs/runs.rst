@@ -342,3 +342,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 57,713 placed, 91,045 routed
      - Top routing
+   * - top run 21, grid from the slices' pins
+     - iwc
+     - 9aaae06
+     - closing round and two patches, GDS
+     - -0.027 (flow)
+     - -1.75 (flow)
+     - met (flow)
+     - none
+     - 0 router markers
+     - 235,408 die
+     - 57,700 placed, 87,985 routed
+     - Top routing
