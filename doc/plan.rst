@@ -338,7 +338,11 @@ The registers of the wide paths are placed in bands along the hub before global 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7. M8 and M9 carry the power grid, fed at a flip-chip bump pitch on the M9 straps. The requirements give no pitch, so we take 50 um, with VDD and VSS bumps alternating along each row and column (13 by 6 bumps on the top), and each bump's pad, taken as 16 um square, lands on the M9 straps of its net under it. A different pitch or pad only needs the feed points written again (``make bumps``). In the hub and the port strip the M5 straps stand 10.8 um apart for each supply and M8 21.6 um; M9, which carries no signal, has straps 1.6 um wide at a 5.4 um pitch for each supply. Denser M5 and M8 grids, which would hold the top's drop near 1%, did not route (runs, Top routing, run 12). Sign-off's solver puts a slice's current at the middle of each of its M6 pin shapes, on the slice's centre line, so most of the top's drop there is the few microns of pin and M7 between that line and the nearest strap. M7 and M8 straps at 5.4 um over the slices, with an M7 pair beside each centre line, bring the figure to about 3.6%, and wider M5 straps at 5.4 um in the hub to about 2.1%; their layouts missed setup by 26 to 79 ps after the closing passes, so the grid above stays (runs, Top routing, runs 18 and 19).
+The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7. M8 and M9 carry the power grid, fed at a flip-chip bump pitch on the M9 straps. The requirements give no pitch, so we take 50 um, with VDD and VSS bumps alternating along each row and column (13 by 6 bumps on the top), and each bump's pad, taken as 16 um square, lands on the M9 straps of its net under it. A different pitch or pad only needs the feed points written again (``make bumps``). M9, which carries no signal, has straps 1.6 um wide at a 5.4 um pitch for each supply.
+
+The grid over the slices is drawn from the slices' pins. Sign-off's solver draws a hardened block's current from the middle of each of its pin shapes, so a pin that runs the whole slice width puts the slice's current on its centre line, and up to 4.3 um of 0.576 um pin then lay between that point and the nearest strap (23 mV of run 17's 39.6 mV at slice 5). Each M6 supply stripe of the slice is therefore cut into pin pieces 5.4 um long, and the top lays an M7 strap of the pin's net over the middle of each piece, VSS from 4.496 um and VDD from 5.328 um off the slice's west edge, with M8 straps at 5.4 um above them. The current then enters the top's grid where the slice's own grid draws it. The M7 straps cover a quarter of M7 over the slices, where the top routes only the buses that cross a slice row, and a check in the grid stage stops the flow if any piece lacks a strap. Outside the slices M7 has no strap and is left to the buses in the channels and the hub.
+
+In the hub and the port strip the cells draw their current from the M1 and M2 rails, and the rail length between taps sets the drop. M5 straps 0.12 um wide therefore stand 5.4 um apart for each supply, and meet M8 straps at 10.8 um through stacked vias of at most four by four cuts. The VDD and VSS straps stand half a pitch apart, because the rail vias under a strap close a few M4 tracks and no gcell column should lose those of both. The drop of run 17's layout with this grid laid again solves to 1.14% (VDD) and 1.12% (VSS), with the slices at 2.4 and 2.7 mV and the worst cells at the dispatch copies in the middle of the hub (runs, Top routing, run 21). Run 17's grid, with hub M5 at 10.8 um, M7 at 10.8 um and M8 at 21.6 um, read 5.66% and 6.26%.
 
 In the slice, M5 straps stand at a 2.7 um pitch and the M6 straps are 0.576 um wide at a 10.8 um pitch. Each SRAM has M5 straps of its own over its M4 supply pins, tied up to M6, because the core's straps stop at the SRAMs' halo. The static IR limit of 2% on each rail is shared between the levels, because their drops add.
 
