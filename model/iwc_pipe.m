@@ -11,6 +11,7 @@ const
   MASK_B: 2;
   LIMIT_A: 1;
   LIMIT_B: 1;
+  TABLE: 2;                       -- claim table entries, at most WAYS
 
   PARTIAL: false;                 -- partial writes arrive
   RECALLS: true;                  -- the home agent recalls lines
@@ -21,6 +22,7 @@ const
   SET_RULE: 2;                    -- park behind: 0 nothing, 1 way waiters, 2 any parked write
   FREE_SLOT_AT_GRANT: true;       -- false frees a claim slot at the push
   MERGE_IN_OWN_SLOT: true;        -- false reads a partial hit's old data in S3
+  RECLAIM_WAITS: true;            -- false claims again at the withdraw, full table or not
 
 type
   Way: 0..WAYS-1;
@@ -41,14 +43,14 @@ type
     ready: boolean;
   end;
 
-  OpKind: enum { OP_NONE, OP_WRITE, OP_REPLAY, OP_RECALL };
+  OpKind: enum { OP_NONE, OP_WRITE, OP_REPLAY, OP_RECALL, OP_RECLAIM };
   Op: record
     kind: OpKind;
     tag: Tag;                     -- write and replay
     entry: EntryId;               -- replay
     line: Line;                   -- recall
     hit: boolean;                 -- S1 results
-    way: Way;
+    way: Way;                     -- also the line that a reclaim claims again
     line_busy: boolean;
     older_line: boolean;
     set_block: boolean;
@@ -68,7 +70,7 @@ type
     granted: boolean;             -- only while slots are freed at the push
   end;
 
-  CleanState: enum { C_NONE, C_READY, C_COMMITTED, C_WITHDRAW };
+  CleanState: enum { C_NONE, C_READY, C_COMMITTED, C_WITHDRAW, C_RECLAIM };
   Clean: record                   -- clean queue, a pending push a way
     state: CleanState;
     tag: Tag;
@@ -230,6 +232,40 @@ begin
   return n;
 end;
 
+function table_count(): 0..WAYS;
+var n: 0..WAYS;
+begin
+  n := 0;
+  for w: Way do
+    if claims[w].valid then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a claim of the class may start: the class is below its limit and the table has a free entry
+function claim_slot(c: Class): boolean;
+begin
+  return open_claims(c) < claim_limit(c) & table_count() < TABLE;
+end;
+
+-- a withdrawn write that waits to claim again and may do so now
+function reclaim_ready(w: Way): boolean;
+begin
+  return cleans[w].state = C_RECLAIM & claim_slot(writes[cleans[w].tag].stream);
+end;
+
+function reclaim_in_flight(w: Way): boolean;
+begin
+  return (s1.kind = OP_RECLAIM & s1.way = w) | (s2.kind = OP_RECLAIM & s2.way = w);
+end;
+
+function any_reclaim(): boolean;
+begin
+  return exists w: Way do reclaim_ready(w) & !reclaim_in_flight(w) endexists;
+end;
+
 function free_way(c: Class; self: EntryId; replay: boolean): boolean;
 begin
   return exists w: Way do
@@ -308,7 +344,7 @@ begin
   case P_WAY:
     return free_way(c, e, true);
   case P_SLOT:
-    return open_claims(c) < claim_limit(c);
+    return claim_slot(c);
   endswitch;
 end;
 
@@ -501,7 +537,7 @@ begin
       park(op, P_WAY, e);
       return;
     endif;
-    if open_claims(c) >= claim_limit(c) then
+    if !claim_slot(c) then
       park(op, P_SLOT, e);
       -- the clean victim is dropped when the way is reserved
       if RESERVE_VICTIM & !reserved then
@@ -527,6 +563,23 @@ begin
   endif;
 end;
 
+-- S2 decision for a claim made again after a withdraw
+procedure decide_reclaim(op: Op);
+var w: Way; t: Tag;
+begin
+  w := op.way;
+  assert cleans[w].state = C_RECLAIM "claim again of a line with no withdrawn write";
+  t := cleans[w].tag;
+  if claim_slot(writes[t].stream) then
+    undefine cleans[w];
+    cleans[w].state := C_NONE;
+    claims[w].valid := true;
+    claims[w].tag := t;
+    claims[w].class := writes[t].stream;
+    claims[w].granted := false;
+  endif;
+end;
+
 -- S2 decision for a recall
 procedure decide_recall(op: Op);
 var w: Way;
@@ -537,7 +590,7 @@ begin
     return;
   endif;
   w := find_line(op.line);
-  if claims[w].valid & !tags[w].owned then
+  if (claims[w].valid | cleans[w].state = C_RECLAIM) & !tags[w].owned then
     recall.state := R_NONE;
     undefine recall.line;
   elsif cleans[w].state = C_NONE then
@@ -561,6 +614,9 @@ end;
 procedure lookup(var op: Op);
 var l: Line;
 begin
+  if op.kind = OP_RECLAIM then
+    return;
+  endif;
   if op.kind = OP_RECALL then
     l := op.line;
   else
@@ -611,15 +667,23 @@ begin
       lookup(next_s2);
     endif;
 
-    -- S0: ISSUE into S1 for the next even cycle. Replays go first, then a
-    -- recall, then a new write. A partial write in S2 holds the issue back
-    -- one pair so that its merge write gets the next write cycle.
+    -- S0: ISSUE into S1 for the next even cycle. A claim made again after a
+    -- withdraw goes first, then replays, then a recall, then a new write. A
+    -- partial write in S2 holds the issue back one pair so that its merge
+    -- write gets the next write cycle.
     hold := false;
     if s2.kind = OP_WRITE | s2.kind = OP_REPLAY then
       hold := !writes[s2.tag].full & MERGE_IN_OWN_SLOT;
     endif;
     if odd & !hold then
-      if any_ready() then
+      if any_reclaim() then
+        issue.kind := OP_RECLAIM;
+        for v: Way do
+          if reclaim_ready(v) & !reclaim_in_flight(v) then
+            issue.way := v;
+          endif;
+        endfor;
+      elsif any_ready() then
         e := oldest_ready();
         issue.kind := OP_REPLAY;
         issue.tag := pending[e].tag;
@@ -684,6 +748,8 @@ begin
     if odd & s2.kind != OP_NONE then
       if s2.kind = OP_RECALL then
         decide_recall(s2);
+      elsif s2.kind = OP_RECLAIM then
+        decide_reclaim(s2);
       else
         decide_write(s2);
       endif;
@@ -710,18 +776,23 @@ begin
       endif;
       if recall.edges = 4 then
         if cleans[w].state = C_WITHDRAW then
-          -- the line keeps the write's bytes only and claims again
+          -- The line keeps the write's bytes only and is acknowledged. Its
+          -- claim waits for a table entry and a slot of its class.
           t := cleans[w].tag;
           tags[w].owned := false;
           if !cleans[w].full then
             tags[w].partial := true;
           endif;
-          undefine cleans[w];
-          cleans[w].state := C_NONE;
-          claims[w].valid := true;
-          claims[w].tag := t;
-          claims[w].class := writes[t].stream;
-          claims[w].granted := false;
+          if RECLAIM_WAITS then
+            cleans[w].state := C_RECLAIM;
+          else
+            undefine cleans[w];
+            cleans[w].state := C_NONE;
+            claims[w].valid := true;
+            claims[w].tag := t;
+            claims[w].class := writes[t].stream;
+            claims[w].granted := false;
+          endif;
           undefine recall;
           recall.state := R_NONE;
         elsif cleans[w].state = C_COMMITTED then
@@ -940,6 +1011,9 @@ invariant "one write in flight for each line"
   forall w: Way do
     !(claims[w].valid & !claims[w].granted & cleans[w].state != C_NONE)
   endforall;
+
+invariant "the claim table holds no more claims than it has entries"
+  table_count() <= TABLE;
 
 -- The oldest write stays the oldest until it commits, so this holds only
 -- if every accepted write commits.

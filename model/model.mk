@@ -4,7 +4,7 @@
 # expects a counterexample passes only when the verifier fails with the
 # message given.
 
-MODEL_OUT := build/model
+MODEL_OUT := $(BUILD)/model
 RUMUR ?= rumur
 RUMUR_FLAGS := --threads 4 --pack-state off
 MODEL_CC ?= cc
@@ -18,6 +18,7 @@ LINK_TWO := CACHES=2 STREAMS=1 POSTED_POOL=2 MARKERS=false HIGH_BYTE=false
 PIPE_MERGE := PARTIAL=true RECALLS=false POOL=3 LINES=2
 PIPE_R8 := PARTIAL=false RECALLS=false MASK_B=0 LIMIT_B=0
 LIVENESS_FAILS := liveness property "the oldest write commits" violated
+TABLE_OVERFLOWS := invariant "the claim table holds no more claims than it has entries" failed
 
 # LINK RUNS
 link_one_model := $(LINK_MODEL)
@@ -77,6 +78,14 @@ pipe_way_waiters_recall_model := $(PIPE_MODEL)
 pipe_way_waiters_recall_set := SET_RULE=1
 pipe_way_waiters_recall_expect := $(LIVENESS_FAILS)
 
+pipe_full_table_model := $(PIPE_MODEL)
+pipe_full_table_set := TABLE=1
+pipe_full_table_expect := pass
+
+pipe_full_table_at_withdraw_model := $(PIPE_MODEL)
+pipe_full_table_at_withdraw_set := TABLE=1 RECLAIM_WAITS=false
+pipe_full_table_at_withdraw_expect := $(TABLE_OVERFLOWS)
+
 pipe_merge_in_s3_model := $(PIPE_MODEL)
 pipe_merge_in_s3_set := $(PIPE_MERGE) MERGE_IN_OWN_SLOT=false
 pipe_merge_in_s3_expect := push read before the merge of a partial write landed
@@ -84,7 +93,7 @@ pipe_merge_in_s3_expect := push read before the merge of a partial write landed
 MODEL_RUNS := link_one link_one_recall_waits link_two link_two_recall_waits \
   pipe pipe_merge pipe_merge_recall pipe_r8 pipe_r8_no_reserve \
   pipe_r8_slot_at_push pipe_r8_raw pipe_no_set_rule pipe_way_waiters \
-  pipe_way_waiters_recall pipe_merge_in_s3
+  pipe_way_waiters_recall pipe_merge_in_s3 pipe_full_table pipe_full_table_at_withdraw
 
 # RULES FOR ONE RUN
 define model_run
@@ -101,7 +110,7 @@ $(MODEL_OUT)/$(1): $(MODEL_OUT)/$(1).m
 
 $(MODEL_OUT)/$(1).result: $(MODEL_OUT)/$(1)
 	@start=$$$$(date +%s); \
-	timeout $(MODEL_TIME_LIMIT) ./$$< > $(MODEL_OUT)/$(1).log 2>&1; status=$$$$?; \
+	timeout $(MODEL_TIME_LIMIT) $$< > $(MODEL_OUT)/$(1).log 2>&1; status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
 	states=$$$$(grep -Eo '^[[:space:]]*[0-9]+ states' $(MODEL_OUT)/$(1).log | tail -n 1 | tr -dc 0-9); \
 	if [ '$(2)' = pass ]; then \
