@@ -50,7 +50,7 @@ type
     entry: EntryId;               -- replay
     line: Line;                   -- recall
     hit: boolean;                 -- S1 results
-    way: Way;                     -- also the line that a reclaim claims again
+    way: Way;                     -- also the way whose line a reclaim claims again
     line_busy: boolean;
     older_line: boolean;
     set_block: boolean;

@@ -312,8 +312,8 @@ module iwc_xcheck_tb;
 
   // RING
   // Once the node is out of reset, a configuration write and a status read for this node
-  // and a packet for another node go round. With +status_reads every other ring cycle
-  // carries a read of the status or one of its counts.
+  // and a packet for another node go round. With +status_reads every ring cycle from the
+  // third on that carries none of them reads the status or one of its counts.
   int ring_edge;
   int ring_forwarded;
   int status_answers;
