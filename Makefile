@@ -35,10 +35,11 @@ clean:
 # Each step is run and counted; the last line gives the totals. Both levels run through
 # detailed routing, the slice through its closing round.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := lock function flow early_slice early_top floorplan slvt cases flow_gate scan xcheck dft_cases equiv equiv_cases
+CI_STEPS := lock function bench flow early_slice early_top floorplan slvt cases flow_gate scan xcheck xcheck_reset dft_cases equiv equiv_cases
 
 ci_lock        = signoff lock
 ci_function    = signoff run signoff/iwc.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+ci_bench       = $(MAKE) --no-print-directory bench
 ci_flow        = $(MAKE) --no-print-directory iwc_slice-eco iwc-route THREADS=8
 ci_early_slice = signoff run signoff/iwc_slice.toml --early $(BUILD)/iwc_slice/place.def --out $(CI_DIR)/early_slice
 ci_early_top   = signoff run signoff/iwc.toml --early $(BUILD)/iwc/place.def --out $(CI_DIR)/early_top
@@ -48,6 +49,7 @@ ci_cases       = $(MAKE) --no-print-directory check-cases
 ci_flow_gate   = python3 scripts/flow_gate.py iwc_slice:place iwc:place iwc_slice:eco iwc:route
 ci_scan        = $(MAKE) --no-print-directory scan-flush-iwc_slice scan-flush-iwc DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/route.v
 ci_xcheck      = $(MAKE) --no-print-directory xcheck-rtl xcheck-netlist DFT_STAGE=eco
+ci_xcheck_reset = $(MAKE) --no-print-directory xcheck-reset xcheck-reset-case
 ci_dft_cases   = $(MAKE) --no-print-directory dft-cases
 ci_equiv       = $(MAKE) --no-print-directory equiv
 ci_equiv_cases = $(MAKE) --no-print-directory equiv-cases
@@ -57,11 +59,11 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    case $$step in \
-	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; flow) command='$(ci_flow)' ;; \
+	        lock) command='$(ci_lock)' ;; function) command='$(ci_function)' ;; bench) command='$(ci_bench)' ;; flow) command='$(ci_flow)' ;; \
 	        early_slice) command='$(ci_early_slice)' ;; early_top) command='$(ci_early_top)' ;; \
 	        floorplan) command='$(ci_floorplan)' ;; slvt) command='$(ci_slvt)' ;; cases) command='$(ci_cases)' ;; \
 	        flow_gate) command='$(ci_flow_gate)' ;; scan) command='$(ci_scan)' ;; \
-	        xcheck) command='$(ci_xcheck)' ;; dft_cases) command='$(ci_dft_cases)' ;; \
+	        xcheck) command='$(ci_xcheck)' ;; xcheck_reset) command='$(ci_xcheck_reset)' ;; dft_cases) command='$(ci_dft_cases)' ;; \
 	        equiv) command='$(ci_equiv)' ;; equiv_cases) command='$(ci_equiv_cases)' ;; \
 	    esac; \
 	    echo "=== $$step: $$command"; \
