@@ -8,15 +8,24 @@ THREADS ?= 8
 all: handoff
 
 # SIGN-OFF
-# Every level from RTL to GDS, then the sign-off command on each and the project's own checks.
-# Each run empties its own folder.
-signoff: iwc_slice-gds iwc-gds
-	@status=0; \
-	signoff run signoff/iwc_slice.toml --out $(BUILD)/signoff/iwc_slice || status=1; \
-	signoff run signoff/iwc.toml --out $(BUILD)/signoff/iwc || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing scan-flush-iwc_slice scan-flush-iwc xcheck-netlist equiv \
-	    DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/eco.v || status=1; \
-	exit $$status
+# Every level of both revisions, from RTL to GDS, then the sign-off command on each and the
+# project's own checks: the base first, then the 1.20 GHz revision on its rounds. Each run
+# empties its own folder. Every step runs after a failure, and the last line lists those that
+# failed. The sign-off runs stand on lines without the sub-make, which make -n would run.
+SIGNOFF_FAILED = $(BUILD)/signoff/failed
+signoff: iwc_slice-gds iwc-gds rev120
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	@signoff run signoff/iwc_slice.toml --out $(BUILD)/signoff/iwc_slice || echo iwc_slice >> $(SIGNOFF_FAILED); \
+	signoff run signoff/iwc.toml --out $(BUILD)/signoff/iwc || echo iwc >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k flat-timing scan-flush-iwc_slice scan-flush-iwc xcheck-netlist equiv \
+	    DFT_STAGE=eco SCAN_TOP_NETLIST=$(BUILD)/iwc/eco.v || echo "base checks" >> $(SIGNOFF_FAILED)
+	@signoff run signoff/iwc_slice_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/iwc_slice_eco \
+	    || echo iwc_slice_eco >> $(SIGNOFF_FAILED); \
+	signoff run signoff/iwc_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/iwc_eco || echo iwc_eco >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k flat-timing-rev120 equiv-rev120 rev120-checks rev120-cases \
+	    scan-flush-iwc_slice scan-flush-iwc xcheck-netlist DFT_STAGE=rev120 DFT_DIR=$(BUILD)/dft/rev120 \
+	    || echo "rev120 checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 include tools/tools.mk
 include tools/equiv.mk
