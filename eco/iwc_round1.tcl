@@ -1,7 +1,7 @@
 # Setup is repaired with sizes, thresholds and buffers, and the logic kept as it stands, so
 # that the equivalence check and the frozen logic pair every cell. Hold repair also pads the
 # ends that meet hold narrowly, since the base top's sign-off read hold 2 ps under the flow on
-# such ends (closing/top_patch.tcl). On the trial top that took 747 of the round's 1,446 cells
+# such ends (closing/top_patch.tcl). On the trial top that took 739 of the round's 1,435 cells
 # (1.20 GHz revision, Top round).
 set_opt_config -keep_logic 1 -copy_registers off -area_per_period 20
 repair_timing -setup -setup_margin 5

@@ -39,7 +39,7 @@ source eco/${level}_round1.tcl
 rev120::legalize $before
 set touched [rev120::touched_cells $before [rev120::cell_state]]
 lappend lines "standard_cells [dict size $before]"
-lappend lines "budget_cells [expr {int([dict size $before] * 0.04)}]"
+lappend lines "budget_cells [expr {int([dict size $before] * $::env(ECO_BUDGET_PCT) / 100.0)}]"
 lappend lines "dry_round_touched [llength $touched]"
 lappend lines "dry_round_setup_worst_slack_ns [ns [worst_slack -max]]"
 lappend lines "dry_round_failing_endpoints [sta::endpoint_violation_count max]"

@@ -6,7 +6,7 @@ REV120_PERIOD_PS := 833.3
 REV120_BUDGET_PCT := 4
 REV120_SLICE_VIEWS := $(BUILD)/iwc_slice/views_rev120
 REV120_TOP_VIEWS := $(BUILD)/iwc/views_rev120
-rev120_env = $(call level_env,$(1)) MESH_PERIOD_PS=$(REV120_PERIOD_PS) ECO_LEVEL=$(1)
+rev120_env = $(call level_env,$(1)) MESH_PERIOD_PS=$(REV120_PERIOD_PS) ECO_LEVEL=$(1) ECO_BUDGET_PCT=$(REV120_BUDGET_PCT)
 
 # The top's rounds and views time the slices by their 1.20 GHz views.
 rev120_top_libs = MACRO_SLOW_LIBS=$(REV120_SLICE_VIEWS)/iwc_slice_slow.lib MACRO_FAST_LIBS=$(REV120_SLICE_VIEWS)/iwc_slice_fast.lib \
