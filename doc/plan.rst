@@ -220,7 +220,9 @@ Clock trees
 
 The slice's tree is built by the router with a skew bound of 10 ps. Each input queue entry has a clock gate for each eighth of its data, as the top's FIFO has. With one gate an entry, the gate stood five tree levels above its 622 registers, and the enable from ``wr_valid`` missed its clock gating check at sign-off by 7 ps. The SRAM clock pins come off the clock before the tree is built, since the tree builder would give them a tree of their own that runs well ahead of the flops. After the tree each SRAM gets a BUFx12f beside its clock pin, fed from two tree levels above the leaf of the nearest flop, so that the SRAM is clocked with the flops around it or slightly ahead of them. An SRAM input needs 50 ps of hold, and a leaf net that carried the SRAM's 25 fF pin across the slice had clocked it 184 ps late.
 
-The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view (251 to 342 ps at the slow corner), so that a path across the slice boundary sees the two ends clocked together. Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
+The top's tree balances its own registers against the slices' clock pins with the insertion delay of the slice's timing view, so that a path across the slice boundary sees the two ends clocked together. A slice, however, launches its push data from registers at the early end of its view's insertion delay, so on a balanced tree the capture registers missed hold by up to 31.5 ps and took most of the top's hold buffers. After the tree each slice's clock pin is therefore delayed by two BUFx4 beside it (about 77 ps at the slow corner and 40 ps at the fast), which leaves the slice inputs about 30 ps of hold slack (run records, Top clock tree).
+
+Both trees are built with no skew on purpose (``-max_skew 0``). With a 10 ps bound the tree builder kept back 92 ps at the top (53 ps in the slice) for skew on purpose that it then could not use, and padded every branch to that reserve: on run 22's placement the top's registers arrived at about 988 ps, against 747 ps without the reserve, and hold repair after the tree took 6,204 buffers against 2,290. The slice's tree came out 27 ps shallower at its view (max_clock_tree_path 296 ps against 323 ps). Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
 
 The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls, and the crossings need nothing more, so both minimum lengths carry margin. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
 
@@ -246,7 +248,7 @@ Scan covers every flop but the synchronizers. In ``shift`` mode both clocks run 
    * - ``scan_in[39]``, ``scan_out[39]``
      - the ring chain
 
-The chains are stitched by location after the first global placement and re-ordered after the clock tree, so that flops on one leaf of the tree follow each other on a chain. Most scan paths then start and end on one leaf net, and hold repair has few of them to pad. After a scan shift both resets must be applied, because the ring registers then hold shifted data. A shift simulation through every chain and a four-state simulation in which no control output is unknown after reset run as the project's own checks.
+The chains are stitched by location after the first global placement and re-ordered after the clock tree, so that flops on one leaf of the tree follow each other on a chain. Each chain starts and ends at the flops nearest its ports and runs out from them and back, so that no port wire needs a repeater and a chain's first and last registers never bind the port budgets. The floorplan check holds the chain ends within 50 um of their ports at the top and 10 um in the slice. Most scan paths then start and end on one leaf net, and hold repair has few of them to pad. After a scan shift both resets must be applied, because the ring registers then hold shifted data. A shift simulation through every chain and a four-state simulation in which no control output is unknown after reset run as the project's own checks.
 
 Floorplan
 ---------

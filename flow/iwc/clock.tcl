@@ -4,8 +4,11 @@ flow::open iwc clock place
 
 # TREE
 # The slices are sinks with the clock latency of their timing views, against which the tree
-# balances the top's own registers.
-set max_skew 10
+# balances the top's own registers. No skew on purpose: with a 10 ps bound the builder kept
+# back 92 ps for skew that it could not then spend and padded every branch to it, which put
+# the registers at about 988 ps and left 6,204 hold buffers (run 22's placement, against
+# 747 ps and 2,290 buffers with none); repair then also keeps the tree as built.
+set max_skew 0
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew $max_skew -sink_clustering_enable
 

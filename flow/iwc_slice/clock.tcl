@@ -22,7 +22,9 @@ foreach inst [flow::insts_of fakeram_*] {
 
 # TREE
 # The tree builder trades skew for slack unless bounded, and its wires are estimated on M5.
-set max_skew 10
+# With a 10 ps bound it kept back 53 ps for skew on purpose and padded the tree to it, so the
+# tree is built with none; the view's insertion delay fell from 323 to 296 ps.
+set max_skew 0
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew $max_skew -sink_clustering_enable
 
