@@ -170,8 +170,17 @@ set mouth_west [expr {[lindex [[$block findInst u_slice5] getLocation] 0] / doub
 set mouth_east [expr {[lindex [[$block findInst u_slice6] getLocation] 0] / double($unit) + 10.0}]
 set mouth [create_blockage -region [list $mouth_west $hub_bottom $mouth_east [expr {$hub_bottom + 14.0}]] -max_density 40]
 
+# HUB MIDDLE
+# East of the mouth, the south half of the hub held the hub's horizontal overflow (runs 21
+# and 23: 1,800 to 3,700 gcell edges over, and 1,392 markers left by the router in run 23),
+# where the control logic from the middle channel meets the byte lanes. Cells there are held
+# to half density.
+set middle_east [expr {$mouth_east + 150.0}]
+set crowd [create_blockage -region [list [expr {$mouth_west - 30.0}] $hub_bottom $middle_east [expr {$hub_bottom + 35.0}]] -max_density 50]
+
 place_cells
 odb::dbBlockage_destroy $mouth
+odb::dbBlockage_destroy $crowd
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
