@@ -72,3 +72,7 @@ reason = "the 1.20 GHz revision only resizes, swaps, buffers and moves cells of 
 figure = "eco_cells_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4.0
+
+[power]
+# The workload runs the mesh clock at the revision's period.
+workload = "+test=workload +period_ns=0.8333"
