@@ -1,7 +1,7 @@
 IWC design review
 =================
 
-The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
+The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C6 are findings of the closure work on the routed design, and G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
 
 Runs of the top-level testbench are named by their plusargs (``test=recall``), and runs of the slice's own directed bench are marked as such. The protocol models run under ``make model``. The status column gives the result of the last run of each check on the current RTL, and says where a check does not exist yet.
 
@@ -73,8 +73,8 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - One input register per slice with registered back-pressure gives a 4-cycle refill loop, and in-order dispatch stalls on two writes in a row to one slice (88.9% on random traffic).
      - minor
      - Two-entry input queue with slot credits held at dispatch.
-     - ``test=random`` prints ``random_rate_pct``
-     - passes, ``random_rate_pct`` 94.1
+     - ``test=random`` checks ``random_rate_pct`` within 94.0 to 96.5 and ``spread_rate_pct`` at 100.0 (IWC interface note, Write rate)
+     - passes, ``random_rate_pct`` 95.1, ``spread_rate_pct`` 100.0, also at PENDING_ENTRIES = 2. Part of the loss is the extra slice cycle of two writes in a row to one slice, not dispatch alone (run records, Bench write rates)
    * - M2
      - The plan counted the credit loop as 6 cycles, but the root complex sees 8 to 9.
      - minor
@@ -102,8 +102,8 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
    * - M6
      - A parity arm held in the mesh copy fires again on every reload, and error status had no way back to the ring.
      - minor
-     - The ring node clears the arm bit once delivered. Status returns in one transfer.
-     - ``test=errors`` (parity injection followed by a mesh reset)
+     - The ring node clears an arm bit when the image that carries it leaves for the mesh, so each arm is sent once. Status returns in one transfer.
+     - ``test=errors`` (parity injection followed by a mesh reset, and an arm across a mesh reset at 14 offsets)
      - passes
    * - M7
      - Credits or grants in the first cycles after ``rst_n`` can be lost, and a ring packet in the first ring cycles after ``ring_rst_n`` is dropped.
@@ -171,3 +171,81 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - The home agent starts with its 4 recall credits after every reset, as an exception to the general rule, and the block acknowledges only recalls.
      - bench home agent starts with 4 recall credits and fails on an acknowledge with no recall open, ``test=reset`` (recall at the first counting edge), link model
      - assertion holds in every run, all runs pass
+   * - C1
+     - Class claim limits can add up past the 8 claim-table entries (the defaults add up to 32). A withdraw that claims again at once finds the table full, and a slice that overflows it loses the claim and stalls.
+     - serious (specification and models; the RTL already waited)
+     - The acknowledge never waits for the table. The claim made again waits for a free entry with its class below its limit, and then goes ahead of new claims (IWC interface note, Claims, grants and recalls).
+     - ``test=recall`` (a withdraw that meets a full table), pipeline model ``pipe_full_table``
+     - passes; ``pipe_full_table_at_withdraw`` gives the expected counterexample
+   * - C2
+     - The status crossing's echo flop had no reset, so a status read in the first cycles after a mesh reset of minimum length read unknown at gate level. An image taken just before a mesh reset was sent again and could fire an armed parity flip twice.
+     - minor
+     - The ring reset clears the status echo. A parity arm is cleared when the image carrying it leaves, so it is sent once.
+     - ``make xcheck-reset`` (four-state, synthesized hub netlist) with its bad case, ``test=errors``
+     - passes (commit 433f599); the old netlist reads the status as unknown
+   * - C3
+     - Sign-off draws a hardened block's current from the middle of each pin shape, so the slices' full-width M6 pins put their current on the slice centre lines, up to 4.3 um of pin from a strap (top drop 5.66% and 6.26%).
+     - serious
+     - The slice's pins are cut into 5.4 um pieces, each under a top M7 strap of its net, and the hub's M5 straps stand at 5.4 um (IWC plan, Layers and power). The grid stage stops the flow on a piece without a strap.
+     - top run 21 trial (1.14%, 1.12%), top sign-off
+     - trial passes; sign-off of the closing run pending
+   * - C4
+     - The top's stock tree spreads its registers over about 340 ps, clocks the gated capture registers up to 139 ps after the write-update registers that they feed, and leaves 6,000 to 16,000 hold buffers to repair.
+     - serious
+     - Each slice's clock pin is delayed after the tree by two buffers, since the slices launch their push data early; the tree itself is the open item of the IWC plan, Clock trees.
+     - ``make clock-report`` (run records, Top clock tree)
+     - open
+   * - C5
+     - The hub paths must close at 1.15 GHz with 35 ps in hand, because the 1.20 GHz revision may touch only 4% of each level's cells.
+     - serious
+     - The routed base is timed at 0.8333 ns and the failing endpoints and cells an ECO would touch are counted (``make rev120-margin``).
+     - run records, 1.20 GHz revision
+     - open
+   * - C6
+     - A scan chain's last register could stand far from its scan_out port (run 19: in the ingress FIFO, eight repeaters from ``scan_out[32]``), and the port's budget then bound.
+     - minor
+     - Each chain starts and ends at the flops nearest its ports. The floorplan check holds the top's chain ends within 50 um of their ports.
+     - ``make check-floorplan`` with its bad case
+     - passes on the layouts of run 22
+   * - G1
+     - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
+     - serious
+     - The assumption is stated in the IWC integration notes (Layers and power). The drop at the slow corner has not been solved.
+     - none
+     - open
+   * - G2
+     - The hub's M5 straps at 5.4 um end on the slices' pin edges, where the slices' M5 signal pins stand, and could block pin access or short.
+     - serious
+     - None needed if the router reaches every pin: its checker and sign-off's routing, opens and shorts items judge it on the routed top.
+     - top run 24, top sign-off (routing, lvs)
+     - the router cleared every marker in run 24; sign-off below
+   * - G3
+     - A supply could lose its M8 strap in the 10 um port strip, or its M5 strap in the margins beside the slice rows.
+     - minor
+     - Both M8 straps of the strip lie inside it (VDD 3.0 to 4.6 um, VSS 8.4 to 10.0 um), the rows beside the slice rows are removed, and the grid stage checks both nets.
+     - check_power_grid in the grid stage, sign-off's grid check
+     - passes
+   * - G4
+     - The bump positions are assumed, not given, and the block's size is no multiple of the bump period, so another phase gives another drop.
+     - minor
+     - The assumed bumps are written into the IWC integration notes (Layers and power); ``make bumps`` writes new feed points for another array.
+     - none for other phases
+     - open: one phase solved
+   * - G5
+     - The current that the top's analysis gives each slice is not stated.
+     - minor
+     - Sign-off counts each slice with the power of its own simulated workload, SRAMs included (IWC integration notes, Layers and power).
+     - top sign-off (ir)
+     - stated
+   * - G6
+     - The SRAMs' M4 supply pins inside the slice meet the same rule of current at the pin's middle.
+     - minor
+     - The slice's own drop, with its SRAM straps, stays within its share.
+     - slice sign-off (ir)
+     - passes, 0.453% against 0.6% (slice sign-off 16)
+   * - G7
+     - The plan gave no strap widths and no rule for the pin ends, and the grid stage's check looks for a strap over each piece, not for a via.
+     - minor
+     - Widths are in the grid script (M7 0.544 um, M8 1.6 um), the end pieces run to the stripe ends, and sign-off's grid check finds a piece whose net has no path.
+     - grid stage check, sign-off's grid check
+     - partly: a via on every piece is not checked

@@ -55,6 +55,13 @@ The slice routes on M1 to M6 and has its supply pins on M6. The top routes signa
 
 The chip must feed the M9 straps at a flip-chip bump pitch. The block's static IR limit of 2% on each rail is counted from those feed points and is shared out as 0.6% in the slice and 1.4% at the top. Any drop above the feed points belongs to the chip's own budget.
 
+The drop figures rest on these assumptions, and the chip must meet them or have the drop solved again (``make bumps`` writes new feed points):
+
+* Bumps at a 50 um pitch, VDD and VSS alternating along each row and column, 13 by 6 of them centred on the block, with a VDD bump at the south-west corner of the array (43.08 um and 46.54 um in from the block's south-west corner).
+* Each bump's pad, 16 um square, lands on the M9 straps of its net under it, and the bumps are ideal sources.
+* The drop is solved with each slice's current from its own simulated workload at the base clock, at the typical corner and 0.7 V, as the sign-off command does. The requirements state their targets at the slow corner and 0.63 V, where the drop has not been solved.
+* The slice's M6 supply pins are cut into pieces 5.4 um long, and the top lays an M7 strap of the pin's net over the middle of each piece (VSS from 4.496 um and VDD from 5.328 um off the slice's west edge). A placement of the slice under another grid must keep that rule.
+
 Scan
 ----
 
@@ -90,4 +97,12 @@ Both revisions are delivered: the base at 1.15 GHz and the ECO revision at 1.20 
      - yes
      - yes
 
-The ECO revision also comes with its ECO scripts and the list of instances touched in each round. All views are built by ``make`` from a checkout of the block's repository.
+``make handoff`` writes them to build/handoff/REVISION/LEVEL, where REVISION is ``base`` (mesh clock 0.8695 ns) or ``rev120`` (0.8333 ns), and each revision's Liberty models are timed at its own clock, one corner a session. The SDC files name internal clock pins of the netlist, so they serve timing with the netlist and SPEF, not with the Liberty models.
+
+The ECO revision also comes with its ECO scripts (eco/) and the list of instances touched in each round. All views are built by ``make`` from a checkout of the block's repository.
+
+What the chip must keep:
+
+* ``clk`` enters on the west edge and is balanced by the chip's tree against the insertion delay that the Liberty models give. ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside. The reset rules of the IWC interface note (Resets) hold, with the minimum lengths given there, and the ring reset must not end after the mesh reset at power-up.
+* The home agent starts with the block's four recall credits after every reset (IWC interface note, Claims, grants and recalls).
+* The port budgets of the IWC plan (Port budgets) at both revisions: 45% of the period outside for ``iw_`` inputs, 40% for the other mesh ports and 4 ns for the ring ports.

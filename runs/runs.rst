@@ -354,3 +354,39 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 57,700 placed, 87,985 routed
      - Top routing
+   * - top run 22, chain ends and slice clock delay
+     - iwc
+     - 451f439
+     - closing round (stopped after it)
+     - -0.199 (flow, round)
+     - -112 (flow)
+     - not read
+     - none
+     - 0 router markers
+     - 235,408 die
+     - 57,989 placed, 80,530 after the round
+     - Top routing
+   * - top run 23, trees with no skew on purpose
+     - iwc
+     - ab4e356
+     - route stage (the final stage stopped on shorts)
+     - -0.349 (flow, route stage)
+     - -170 (flow)
+     - not read
+     - none
+     - 1,392 router markers
+     - 235,408 die
+     - 57,622 placed, 60,268 after the tree
+     - Top routing
+   * - slice sign-off 16
+     - iwc_slice
+     - ab4e356
+     - every check, --record
+     - +0.031
+     - 0
+     - +0.013
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 29,635 placed, 35,890 routed
+     - Slice clock tree, routing and sign-off

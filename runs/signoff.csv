@@ -25,16 +25,17 @@ iwc_slice,bench_first_credit_ns,28.7
 iwc_slice,bench_owned_credit_cycles,6
 iwc_slice,bench_random_rate_pct,95.1
 iwc_slice,bench_slice_rate_pct,50
+iwc_slice,bench_spread_rate_pct,100
 iwc_slice,bench_write_rate_pct,100
-iwc_slice,cell_area_um2,6226.64
+iwc_slice,cell_area_um2,6229.47
 iwc_slice,core_area_um2,20142.8
 iwc_slice,die_area_um2,20764.7
 iwc_slice,excepted_endpoints,0
 iwc_slice,exceptions,2
-iwc_slice,hold_slack_ns,0.012217
+iwc_slice,hold_slack_ns,0.012793
 iwc_slice,period_ns,0.8695
-iwc_slice,power_mw,66.3871
-iwc_slice,setup_slack_ns,0.033356
+iwc_slice,power_mw,66.2738
+iwc_slice,setup_slack_ns,0.031438
 iwc_slice,synth_cells,25055
 iwc_slice,timed_endpoints,44276
-iwc_slice,wire_length_um,349658
+iwc_slice,wire_length_um,338888

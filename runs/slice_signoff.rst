@@ -169,6 +169,27 @@ Sign-off 12 (``signoff run signoff/iwc_slice.toml``, every check) ran on the sam
     PASS  record       21 of 21 items passed
     SIGNOFF PASS iwc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Pin pieces, chain ends and the tree: sign-offs 13 to 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's M6 supply pins were cut into 5.4 um pieces under the top's M7 straps (commit 9aaae06). The layout is otherwise the same: the same netlist and closing figures as sign-off 12. Sign-off 13 (every check) passed, with the drop at 0.453%, setup +0.033 ns and hold +0.012 ns.
+
+The chains were then stitched to start and end at the flops nearest their ports (commit dfe493b). The placement, tree and closing came out differently: the flow ended at -0.0155 ns, 36,730 cells after closing, and the view's insertion delay rose from 283 to 336 ps. Sign-off 14 (``--record``) failed one check::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.045644 ns (at most 0.043475), u_ctrl.init_done$_DFFE_PP_/CLK at 0.3205, mean 0.2749; 1 of 2155 port registers over
+
+Its figures were not kept. The tree builder's log showed the cause of the deeper tree: with ``-max_skew 10`` it kept 53 ps back for skew on purpose that the bound then did not let it spend, and padded the tree to it (CTS-0911). The tree is now built with no skew on purpose (commit ab4e356). The flow ended at -0.0178 ns with 35,890 cells, the view's insertion delay at 296 ps, and sign-off 15 (``--only clocks,slack``) passed.
+
+Sign-off 16 (``signoff run signoff/iwc_slice.toml --record``, every check, the layout of commit ab4e356 built with eight threads) gave SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS iwc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +0.031 ns, hold +0.013 ns, port skew 0.0426 ns (limit 0.0435 ns), clock latency 0.261 ns, power 66.27 mW, drop 0.453% (3.17 mV, limit 0.6%), 29,635 cells placed and 35,890 after closing, die 20,765 um2 (goal at most 20,800 um2), mutants 93.3% and 95% in control logic. The port skew is within 1 ps of its limit.
+
 Mutant survivors
 ----------------
 
