@@ -390,3 +390,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 20,765 die
      - 29,635 placed, 35,890 routed
      - Slice clock tree, routing and sign-off
+   * - top run 24, half density east of the mouth
+     - iwc
+     - e3a89ab
+     - closing round (the first patch stopped when the disk filled)
+     - -0.197 (flow, round)
+     - -102 (flow)
+     - not read
+     - none
+     - 0 router markers after the round
+     - 235,408 die
+     - 58,823 placed, 77,380 after the round
+     - Top routing
