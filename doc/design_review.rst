@@ -187,26 +187,26 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - Sign-off draws a hardened block's current from the middle of each pin shape, so the slices' full-width M6 pins put their current on the slice centre lines, up to 4.3 um of pin from a strap (top drop 5.66% and 6.26%).
      - serious
      - The slice's pins are cut into 5.4 um pieces, each under a top M7 strap of its net, and the hub's M5 straps stand at 5.4 um (IWC plan, Layers and power). The grid stage stops the flow on a piece without a strap.
-     - top run 21 trial (1.14%, 1.12%), top sign-off
-     - trial passes; sign-off of the closing run pending
+     - top run 21 trial (1.14%, 1.12%), sign-off's grid, power and drop checks on run 24's final stage
+     - passes: 1.042% (VDD) and 1.026% (VSS) against 1.4%
    * - C4
      - The top's stock tree spreads its registers over about 340 ps, clocks the gated capture registers up to 139 ps after the write-update registers that they feed, and leaves 6,000 to 16,000 hold buffers to repair.
      - serious
-     - Each slice's clock pin is delayed after the tree by two buffers, since the slices launch their push data early; the tree itself is the open item of the IWC plan, Clock trees.
-     - ``make clock-report`` (run records, Top clock tree)
-     - open
+     - Each slice's clock pin is delayed after the tree by two buffers, since the slices launch their push data early, and both trees are built with no skew on purpose (IWC plan, Clock trees).
+     - ``make clock-report`` (run records, Top clock tree; Top routing, runs 22 to 24)
+     - partly: hold buffers after the tree fell from 7,383 (run 17) to 3,166 (run 24); the capture registers still run 100 to 190 ps late on global routes, and the top does not close
    * - C5
      - The hub paths must close at 1.15 GHz with 35 ps in hand, because the 1.20 GHz revision may touch only 4% of each level's cells.
      - serious
      - The routed base is timed at 0.8333 ns and the failing endpoints and cells an ECO would touch are counted (``make rev120-margin``).
      - run records, 1.20 GHz revision
-     - open
+     - fails: the slice at 0.8333 ns misses 517 endpoints (-0.049 ns) with 2,470 cells on failing paths against a budget of 1,435, though its three rounds touch at most 932 (836, 79 and 17) and its revision sign-off reads slack met at 0.8333 ns; the top was not read on this base
    * - C6
      - A scan chain's last register could stand far from its scan_out port (run 19: in the ingress FIFO, eight repeaters from ``scan_out[32]``), and the port's budget then bound.
      - minor
      - Each chain starts and ends at the flops nearest its ports. The floorplan check holds the top's chain ends within 50 um of their ports.
      - ``make check-floorplan`` with its bad case
-     - passes on the layouts of run 22
+     - passes on the layouts of run 22 (top ends within 36 um)
    * - G1
      - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
      - serious
@@ -218,7 +218,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - None needed if the router reaches every pin: its checker and sign-off's routing, opens and shorts items judge it on the routed top.
      - top run 24, top sign-off (routing, lvs)
-     - the router cleared every marker in run 24; sign-off below
+     - the router cleared every marker in run 24; sign-off's routing and LVS checks have not been run on it
    * - G3
      - A supply could lose its M8 strap in the 10 um port strip, or its M5 strap in the margins beside the slice rows.
      - minor
