@@ -178,3 +178,18 @@ Not run
 - The whole sign-off of either level of the revision. Of the slice, the timing, frozen, placement and goals groups were run; of the top, frozen, placement and goals. The top's timing, DRC, LVS and drop on the revision are unchecked.
 - The throughput goals, which the bench runs measure, so they were only read in a whole run.
 - The slice's flow reads hold at the fast corner as 0.0000 ns after the rounds, where sign-off reads +0.0097 ns. Flat timing of the base read hold inside a slice 4 to 6 ps worse than the slice alone, so this margin is thin.
+
+Slice revision sign-offs on the slice of sign-off 16
+----------------------------------------------------
+
+The slice's three rounds ran on the slice of slice sign-off 16 (flow of commit ab4e356) and touched 836, 79 and 17 cells (2.85% of its cells, against 4%). Slice revision sign-off 1 ran the power workload at the base clock; the configuration then ran it at 0.8333 ns (commit 5783ee1). Slice revision sign-off 2 is ``signoff run signoff/iwc_slice_eco.toml --record`` on the same layout, at commit 671d20b (excerpt)::
+
+    FAIL  power        3 of 4 items passed     (68.35 mW on +test=workload +period_ns=0.8333; fails only on the pending row, now removed)
+    FAIL  ir           2 of 3 items passed     (drop/VDD 0.46943 %, drop/VSS 0.44657 %, at most 0.6; fails only on the pending row, now removed)
+    OPEN  clocks       9 of 10 items passed
+        fail port_skew/func/SS/clk: 0.042371 ns (at most 0.041665), u_ctrl.init_done$_DFFE_PP_/CLK at 0.303, mean 0.2606; 1 of 2155 port registers over
+    FAIL  record       0 of 1 items passed     (21 figures written to runs/signoff.csv; fails only on the pending row, now removed)
+    PASS  slack, frozen, equiv, electrical, lvs, routing, drc, gatesim, mutants and 17 more
+    SIGNOFF FAIL iwc_slice_eco (not signed off): 26 passed; failed: power, ir, record; open: clocks
+
+Figures: setup +0.026063 ns (slow corner), hold +0.011286 ns (fast corner), power 68.35 mW, ECO cells 2.85%. The rows for power, drop and the record were removed from signoff/pending; the port skew stays open. It is held by the frozen tree: the base slice puts ``u_ctrl.init_done`` 42.6 ps after the port registers' mean, within its own limit of 43.5 ps but over the revision's 41.7 ps, so only a base slice with a smaller port skew can pass it.
