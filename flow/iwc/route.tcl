@@ -1,10 +1,26 @@
 source [file join [file dirname [info script]] .. common.tcl]
 flow::open iwc route clock
 
-# The top is routed as the clock stage left it. Repair on its global routes added some 4,000
-# hold buffers to the hub, and the incremental route after it did not converge; the closing
-# round repairs on extracted wires instead.
+# Hold is not repaired on the global routes: that added some 4,000 hold buffers to the hub, and
+# the incremental route after it did not converge; the closing round repairs hold on extracted
+# wires instead.
 global_route -guide_file $flow::out/route.guide -congestion_report_file $flow::out/reports/route.congestion.rpt
+
+# SETUP ON GLOBAL ROUTES
+# The clock stage meets setup on placement estimates, and its repair sizes the hub's long
+# crossings (capture to write-update, FIFO head to write data, 270 to 520 um) down to just
+# that. On their global routes the same paths lost some 0.2 ns: run 24's route stage read
+# -0.223 ns (TNS -126 ns), with 300 to 580 ps in the small repeaters of those paths against
+# some 160 ps on the best wires (report of failing paths), and no closing round on extracted
+# wires got them back (-0.197 ns after run 24's round; the router's own routed repair held
+# -0.193 ns over ten rounds, each crowded into a few cells). Setup repaired on the global
+# routes, with 20 ps in hand, took run 24's clock stage to -0.051 ns (TNS -0.37 ns) by global
+# routes, with 5,600 more cells and no gcell edge short of tracks (runs, Top routing, run 25).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 20
+detailed_placement
+global_route -end_incremental
 
 # The router clears its last markers once its iterations end. Left to run on, it held 516
 # shorts on M7 for 22 iterations and 75 minutes; ended after three, it left 4, and after ten
