@@ -18,6 +18,8 @@ SDC_HELPER_DIR ?= /opt/signoff
 # Flow scripts keep to OpenROAD commands; PNR_HOOK holds the router's own settings.
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOK = $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
+# The 1.20 GHz revision's rounds read the router's settings for a round on top of these.
+ECO_HOOK = $(abspath $(TOOLS_DIR)/eco_hook.tcl)
 
 # FLAT TIMING
 # The router's timer runs the flat sessions: half a minute and 2 GB each, where sta took 28
