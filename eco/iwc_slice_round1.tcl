@@ -2,6 +2,9 @@
 # that the equivalence check and the frozen logic pair every cell. Hold is repaired only where
 # it fails: the base's sign-off passed its hold, and the repair's own padding of narrow ends
 # took 126 cells of the slice's first round.
-set_opt_config -keep_logic 1 -copy_registers off -area_per_period 20
+# The router's own settings for a round (the hook eco_round): the logic kept, no register
+# copies, and a higher price for period against area.
+set ::eco_hold_options {}
+flow::hook eco_round
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}$::eco_hold_options

@@ -1,4 +1,7 @@
 # The misses that routing left are repaired by sizes and threshold swaps alone.
-set_opt_config -keep_logic 1 -copy_registers off -area_per_period 20
+# The router's own settings for a round (the hook eco_round): the logic kept, no register
+# copies, and a higher price for period against area.
+set ::eco_hold_options {}
+flow::hook eco_round
 repair_timing -setup -setup_margin 5 -sequence "size,vt_swap"
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}$::eco_hold_options

@@ -6,7 +6,7 @@ REV120_PERIOD_PS := 833.3
 REV120_BUDGET_PCT := 4
 REV120_SLICE_VIEWS := $(BUILD)/iwc_slice/views_rev120
 REV120_TOP_VIEWS := $(BUILD)/iwc/views_rev120
-rev120_env = $(call level_env,$(1)) MESH_PERIOD_PS=$(REV120_PERIOD_PS) ECO_LEVEL=$(1) ECO_BUDGET_PCT=$(REV120_BUDGET_PCT)
+rev120_env = $(call level_env,$(1)) PNR_HOOK=$(ECO_HOOK) MESH_PERIOD_PS=$(REV120_PERIOD_PS) ECO_LEVEL=$(1) ECO_BUDGET_PCT=$(REV120_BUDGET_PCT)
 
 # The top's rounds and views time the slices by their 1.20 GHz views.
 rev120_top_libs = MACRO_SLOW_LIBS=$(REV120_SLICE_VIEWS)/iwc_slice_slow.lib MACRO_FAST_LIBS=$(REV120_SLICE_VIEWS)/iwc_slice_fast.lib \
@@ -35,9 +35,13 @@ rev120_rounds = $(sort $(patsubst eco/$(1)_round%.tcl,%,$(wildcard eco/$(1)_roun
 rev120_start = $(if $(filter 1,$(2)),eco,rev120_round$(word $(2),0 1 2))
 rev120_last = rev120_round$(lastword $(call rev120_rounds,$(1)))
 
+# A round runs again when the content of its inputs changes, not their dates.
 define rev120_round_rules
-$(BUILD)/$(1)/rev120_round$(2).odb: $(BUILD)/$(1)/$(call rev120_start,$(1),$(2)).odb eco/$(1)_round$(2).tcl \
-    eco/session.tcl eco/common.tcl $(FLOW_LIBRARY) $($(1)_SDC) $($(1)_REV120_BLOCKS)
+$(BUILD)/$(1)/rev120_round$(2).sig: $(BUILD)/$(1)/$(call rev120_start,$(1),$(2)).odb eco/$(1)_round$(2).tcl \
+    eco/session.tcl eco/common.tcl $(FLOW_LIBRARY) $(ECO_HOOK) $($(1)_SDC) $($(1)_REV120_BLOCKS) FORCE
+	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(REV120_PERIOD_PS) $(REV120_BUDGET_PCT) $($(1)_REV120_LAYERS))
+
+$(BUILD)/$(1)/rev120_round$(2).odb: $(BUILD)/$(1)/rev120_round$(2).sig
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout $(1) rev120 round $(2)"
 	@$(call rev120_env,$(1)) $($(1)_REV120_LIBS) ECO_ROUND=$(2) ECO_START=$(call rev120_start,$(1),$(2)) \
