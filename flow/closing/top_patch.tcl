@@ -15,43 +15,15 @@ foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
 set block [ord::get_db_block]
 
 # SLEW
-proc next_size {master} {
-    if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive suffix flavor]} { return "" }
-    set best ""
-    set best_drive 1000
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set name [$candidate getName]
-            if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_${flavor}\$" $name -> size]} continue
-            if {$size > $drive && $size < $best_drive} {
-                set best $name
-                set best_drive $size
-            }
-        }
-    }
-    return $best
-}
-
-set report $flow::out/reports/$flow::stage.patch_slew.txt
-report_check_types -max_slew -violators > $report
-set handle [open $report]
-set pins {}
-foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-}
-close $handle
-foreach name [lsort -unique $pins] {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-    if {![llength $driver]} continue
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    set larger [next_size $master]
-    if {$larger eq ""} {
-        puts "PATCH: $name stays over the slew limit, driven by $master"
-        continue
-    }
-    replace_cell [get_full_name $inst] $larger
-    puts "PATCH: [get_full_name $inst] sized from $master to $larger for $name"
+source [file join [file dirname [info script]] slew.tcl]
+closing::size_limit_drivers -max_slew $flow::out/reports/$flow::stage.patch_slew.txt PATCH
+# A driver sized up once does not carry a long net: after run 25's round the slices' scan
+# inputs, driven by AND2x4 gates 220 to 280 um away, stayed at 600 to 850 ps against the limit
+# of 320 ps. The nets still over a limit get the router's repair, held to them alone.
+set over [closing::limit_nets {-max_slew -max_capacitance} $flow::out/reports/$flow::stage.patch_limits.txt]
+if {[llength $over]} {
+    closing::repair_only $over
+    puts "PATCH: [llength $over] nets over a limit repaired with buffers"
 }
 
 # PORT REGISTER CLOCKS
