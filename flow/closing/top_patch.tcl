@@ -26,6 +26,40 @@ if {[llength $over]} {
     puts "PATCH: [llength $over] nets over a limit repaired with buffers"
 }
 
+# HELD PORT BUFFERS
+# The round holds the ports' buffers as they stand, so no repair sizes them. Run 25's sign-off
+# read port_buffer26007, a BUFx4 driving scan_out[13] over 581 um from the east slices to the
+# west edge, at 333.7 ps against 320 ps, where the flow read it under 288 ps and the port at
+# the far end at 1.77 ns. A held port buffer whose output or port comes within a tenth of the
+# limit (the library's 320 ps at the slow corner) is sized up to BUFx8; the net keeps its wires.
+set_max_transition 288 [current_design]
+set report $flow::out/reports/$flow::stage.patch_port_slew.txt
+report_check_types -max_slew -violators > $report
+set_max_transition 320 [current_design]
+set handle [open $report]
+set port_buffers {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set sink [get_pins -quiet $pin]
+    if {$sink eq ""} { set sink [get_ports -quiet $pin] }
+    if {$sink eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $sink] -filter "direction == output"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || ![$inst isDoNotTouch]} continue
+        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor] && $drive < 8} {
+            dict set port_buffers [$inst getName] BUFx8_ASAP7_75t_$flavor
+        }
+    }
+}
+close $handle
+dict for {name master} $port_buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch 1
+    puts "PATCH: held port buffer $name sized up to $master"
+}
+
 # PORT REGISTER CLOCKS
 # Port registers are the flops that a port of the mesh clock's domain (not ring_*) reaches
 # through buffers and inverters alone. Each
