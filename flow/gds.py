@@ -54,4 +54,8 @@ print("GDS: %d cells, top %s, empty: %s" % (layout.cells(), top.name, " ".join(e
 for name in empty:
     if not name.startswith("fakeram_"):
         raise SystemExit("GDS: cell %s has no layout" % name)
-layout.write(out)
+# No time stamps, so that the same layout gives the same bytes, which the top's sign-off
+# compares with the GDS that each slice's own run judged.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
