@@ -73,8 +73,11 @@ equiv-cases:
 # Each round's netlist is proved equal to the frozen base netlist (the eco stage), register by
 # register and with the test controls free, so that the scan chains are compared too. The top
 # reads the slices as boxes, by the pins of their timing views.
+# Views built here are copied beside the netlists, since eqcheck refuses a path through the
+# build folder's link and resolves a relative one from its own folder.
 iwc_slice_REV120_EQUIV_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
-iwc_REV120_EQUIV_LIBS = $(SLOW_LIBS) $(SLICE_VIEWS)/iwc_slice_slow.lib
+iwc_REV120_EQUIV_LIBS = $(SLOW_LIBS) in/iwc_slice_slow.lib
+iwc_REV120_EQUIV_COPIES = $(SLICE_VIEWS)/iwc_slice_slow.lib
 quoted_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 comma := ,
 
@@ -84,8 +87,10 @@ define equiv_rev120_run
 	test -f "$(BUILD)/$(1)/eco.v" || { echo "equiv $(1): no base netlist $(BUILD)/$(1)/eco.v"; exit 1; }; \
 	test -f "$(2)" || { echo "equiv $(1): no netlist $(2)"; exit 1; }; \
 	base=$$(realpath $(BUILD)/$(1)/eco.v); netlist=$$(realpath $(2)); \
+	copies="$(foreach file,$($(1)_REV120_EQUIV_COPIES),$$(realpath $(file)))"; \
 	echo "equiv $(1): $$netlist against $$base"; \
 	cd $$folder; rm -rf in; mkdir in; cp $$base in/base.v; cp $$netlist in/net.v; \
+	for copy in $$copies; do cp $$copy in/; done; \
 	printf '%s\n' "input_paths: ['in/base.v', 'in/net.v']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
 	    "liberty_files: $(call quoted_list,$($(1)_REV120_EQUIV_LIBS))" "registers: paired" \
 	    "clock: $(call quoted_list,$($(1)_EQUIV_CLOCKS))" $(if $(word 2,$($(1)_EQUIV_CLOCKS)),"control_rule: off") \
