@@ -194,19 +194,31 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - Each slice's clock pin is delayed after the tree by two buffers, since the slices launch their push data early, and both trees are built with no skew on purpose (IWC plan, Clock trees).
      - ``make clock-report`` (run records, Top clock tree; Top routing, runs 22 to 24)
-     - partly: hold buffers after the tree fell from 7,383 (run 17) to 3,166 (run 24); the capture registers still run 100 to 190 ps late on global routes, and the top does not close
+     - partly: hold buffers after the tree fell from 7,383 (run 17) to 3,166 (runs 24 to 26); the capture registers still run 87 to 97 ps after the write-update registers on extracted wires, and the top closed only once its long crossings were repaired on global routes (C7)
    * - C5
      - The hub paths must close at 1.15 GHz with 35 ps in hand, because the 1.20 GHz revision may touch only 4% of each level's cells.
      - serious
      - The routed base is timed at 0.8333 ns and the failing endpoints and cells an ECO would touch are counted (``make rev120-margin``).
      - run records, 1.20 GHz revision
-     - fails: the slice at 0.8333 ns misses 517 endpoints (-0.049 ns) with 2,470 cells on failing paths against a budget of 1,435, though its three rounds touch at most 932 (836, 79 and 17) and its revision sign-off reads slack met at 0.8333 ns; the top was not read on this base
+     - partly: the top at 0.8333 ns misses 5 endpoints by at most 0.0121 ns with 96 cells on failing paths against a budget of 2,864 (run 25), and its round touches 1,432 cells on run 26; its worst setup slack at 0.8695 ns is +0.032 ns by sign-off, not 35 ps. The slice at 0.8333 ns misses 517 endpoints (-0.049 ns) with 2,470 cells on failing paths against a budget of 1,435, though its three rounds touch 932 and its revision sign-off reads slack met
    * - C6
      - A scan chain's last register could stand far from its scan_out port (run 19: in the ingress FIFO, eight repeaters from ``scan_out[32]``), and the port's budget then bound.
      - minor
      - Each chain starts and ends at the flops nearest its ports. The floorplan check holds the top's chain ends within 50 um of their ports.
      - ``make check-floorplan`` with its bad case
      - passes on the layouts of run 22 (top ends within 36 um)
+   * - C7
+     - The clock stage meets setup on placement estimates and sizes the hub's long crossings (capture to write-update, FIFO head to write data, 270 to 520 um) down to just that. On global routes those paths lost about 0.2 ns in small repeaters (565 ps of repeaters where the best wires take about 160 ps), and no repair on extracted wires got it back.
+     - serious
+     - The route stage repairs setup on the global routes, with 20 ps in hand, before detailed routing; the closing round repairs slew and load by drivers and by repair held to the failing nets, not by the router's repair of the whole top, which buffered 6,583 sized nets again.
+     - runs, Top routing, runs 25 and 26
+     - passes: route stage -0.223 to -0.051 ns, setup met on the extracted final stage, sign-off setup +0.032 ns and hold +0.005 ns (run 25)
+   * - C8
+     - The slice's timing view, written by the flow's timer, states a minimum period of 0.8747 ns for the clock pin, because the flow reads the slice's worst internal path (``u_data.s2_data`` to the parity SRAM's write data) 5.2 ps short, where the slice's own sign-off reads its internal setup met by 0.031 ns. The top's sign-off compares the view's minimum period with the mesh period.
+     - serious
+     - The slice's closing passes must meet setup on the flow's own timer, so that the view carries no miss; not done.
+     - top sign-off (slack, min_period)
+     - open: -0.00522 ns on all eight slice clock pins
    * - G1
      - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
      - serious
@@ -218,7 +230,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - None needed if the router reaches every pin: its checker and sign-off's routing, opens and shorts items judge it on the routed top.
      - top run 24, top sign-off (routing, lvs)
-     - the router cleared every marker in run 24; sign-off's routing and LVS checks have not been run on it
+     - passes: the router cleared every marker, and sign-off's routing, LVS and DRC checks pass on run 25
    * - G3
      - A supply could lose its M8 strap in the 10 um port strip, or its M5 strap in the margins beside the slice rows.
      - minor

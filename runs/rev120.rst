@@ -193,3 +193,21 @@ The slice's three rounds ran on the slice of slice sign-off 16 (flow of commit a
     SIGNOFF FAIL iwc_slice_eco (not signed off): 26 passed; failed: power, ir, record; open: clocks
 
 Figures: setup +0.026063 ns (slow corner), hold +0.011286 ns (fast corner), power 68.35 mW, ECO cells 2.85%. The rows for power, drop and the record were removed from signoff/pending; the port skew stays open. It is held by the frozen tree: the base slice puts ``u_ctrl.init_done`` 42.6 ps after the port registers' mean, within its own limit of 43.5 ps but over the revision's 41.7 ps, so only a base slice with a smaller port skew can pass it.
+
+The revision on the closed base
+-------------------------------
+
+The base is now the slice of slice sign-off 17 (its layout unchanged since sign-off 16) and the top of top run 26 (71,626 cells). The rounds are those of commit 1cbcf71, which reads the router's settings for a round through the hook ``eco_round``; run again with ``THREADS=8``, the slice's three rounds gave the same layouts, byte for byte in DEF, as before the hook.
+
+``make rev120-margin-iwc`` on top run 25, the closed top before its port buffers were sized, at 0.8333 ns::
+
+    setup_worst_slack_ns -0.0121
+    setup_failing_endpoints 5
+    cells_on_failing_paths 96
+    budget_cells 2864
+    dry_round_touched 282
+    dry_round_setup_worst_slack_ns 0.0051
+
+On top run 26 the top's round repaired 14 endpoints that missed setup at 0.8333 ns with 684 buffers on the ``in_data`` input paths and 21 resizes, and hold with 266 buffers: 1,432 cells touched (2.0% of 71,626, against 2,865), 2,291 nets routed again in place, no router marker, and setup +0.0055 ns and hold +0.0086 ns in the flow. ``make rev120-checks`` passes: the slice's rounds touched 909 distinct cells (2.53%) and the top's 1,432 (2.00%), macros, grid, limits, feed points and the slice's abstract are the base's, and SLVT is 8.5% of the slice's cells and 30.1% of the top's. ``make flat-timing-rev120`` passes all four runs (func slow setup +0.0014 ns, hold +0.0249 ns; func fast hold +0.0089 ns), and ``make equiv-rev120`` proves the slice's three rounds and the top's round equal to their bases. The top's proof failed first, because the slice view's path was relative and the checker runs in a folder of its own; the view is now copied beside the netlists (tools/equiv.mk).
+
+Slice revision sign-off 3 is ``signoff run signoff/iwc_slice_eco.toml --record`` at commit 20fdfa9, on the same layout as sign-off 2, with the same figures: ``SIGNOFF OPEN iwc_slice_eco (not signed off): 28 passed; open: clocks`` (port skew 0.042371 ns against 0.041665 ns).

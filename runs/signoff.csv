@@ -5,20 +5,21 @@ iwc,bench_first_credit_ns,28.7
 iwc,bench_owned_credit_cycles,6
 iwc,bench_random_rate_pct,95.1
 iwc,bench_slice_rate_pct,50
+iwc,bench_spread_rate_pct,100
 iwc,bench_write_rate_pct,100
-iwc,cell_area_um2,13184.7
+iwc,cell_area_um2,12178.9
 iwc,core_area_um2,233054
 iwc,die_area_um2,235408
-iwc,excepted_endpoints,4436
+iwc,excepted_endpoints,4440
 iwc,exceptions,10
-iwc,hold_slack_ns,0.005181
+iwc,hold_slack_ns,0.005168
 iwc,max_delays_ns,10.8695
 iwc,period_ns,0.8695
-iwc,power_mw,585.067
-iwc,setup_slack_ns,-0.001763
-iwc,synth_cells,32179
+iwc,power_mw,53.549
+iwc,setup_slack_ns,0.032504
+iwc,synth_cells,31987
 iwc,timed_endpoints,77786
-iwc,wire_length_um,2.55874e+06
+iwc,wire_length_um,2.54659e+06
 iwc_slice,bench_cold_rate_pct,56
 iwc_slice,bench_cycles,8302
 iwc_slice,bench_first_credit_ns,28.7
