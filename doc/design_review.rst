@@ -188,7 +188,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The slice's pins are cut into 5.4 um pieces, each under a top M7 strap of its net, and the hub's M5 straps stand at 5.4 um (IWC plan, Layers and power). The grid stage stops the flow on a piece without a strap.
      - top run 21 trial (1.14%, 1.12%), sign-off's grid, power and drop checks on run 24's final stage
-     - passes: 1.042% (VDD) and 1.026% (VSS) against 1.4%
+     - passes: 1.042% (VDD) and 1.026% (VSS) against 1.4% on run 24's final stage, 1.174% and 1.144% on the closed top of run 26
    * - C4
      - The top's stock tree spreads its registers over about 340 ps, clocks the gated capture registers up to 139 ps after the write-update registers that they feed, and leaves 6,000 to 16,000 hold buffers to repair.
      - serious
@@ -219,6 +219,24 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - The slice's closing passes must meet setup on the flow's own timer, so that the view carries no miss; not done.
      - top sign-off (slack, min_period)
      - open: -0.00522 ns on all eight slice clock pins
+   * - E1
+     - The 1.20 GHz revision may touch at most 4% of each level's standard cells over all its rounds; a shortfall spread over the hub's bus bits could need more.
+     - serious
+     - Each round writes the instances that it touched, and ``make rev120-checks`` counts the distinct cells of all rounds against 4% of the base's count; a planted over-budget list fails it (``make rev120-cases``). Sign-off's goal on its own count stands beside it.
+     - ``make rev120-checks``, ``make rev120-cases``, the revision sign-offs' goals
+     - passes: slice 909 cells (2.53%), top 1,432 (2.00%); sign-off's count 2.85% and 2.13%
+   * - E2
+     - The revision keeps the base's clock tree, so a clock check whose limit shrinks with the period (port skew, 5% of it) fails if the base stands near its own limit.
+     - serious
+     - None within the revision; the base must leave room under the revision's limit.
+     - slice revision sign-offs 2 and 3 (clocks)
+     - open: the slice's port skew 0.0424 ns against 0.0417 ns; the top's passes (0.0405 ns)
+   * - E3
+     - Port budgets are shares of the period (``iw_`` inputs 45%, the other mesh ports 40%), so the input paths lose time at 0.8333 ns as the register paths do.
+     - minor
+     - The constraints derive every budget from the period; the top's round repaired the 14 ``in_data`` endpoints that missed with 684 buffers.
+     - top revision sign-off 1 (slack), ``make flat-timing-rev120``
+     - passes: setup +0.022 ns at 0.8333 ns, flat timing +0.0014 ns
    * - G1
      - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
      - serious

@@ -344,7 +344,7 @@ The slice routes on M1 to M6 and has its supply pins on M6. The top routes signa
 
 The grid over the slices is drawn from the slices' pins. Sign-off's solver draws a hardened block's current from the middle of each of its pin shapes, so a pin that runs the whole slice width puts the slice's current on its centre line, and up to 4.3 um of 0.576 um pin then lay between that point and the nearest strap (23 mV of run 17's 39.6 mV at slice 5). Each M6 supply stripe of the slice is therefore cut into pin pieces 5.4 um long, and the top lays an M7 strap of the pin's net over the middle of each piece, VSS from 4.496 um and VDD from 5.328 um off the slice's west edge, with M8 straps at 5.4 um above them. The current then enters the top's grid where the slice's own grid draws it. The M7 straps cover a quarter of M7 over the slices, where the top routes only the buses that cross a slice row, and a check in the grid stage stops the flow if any piece lacks a strap. Outside the slices M7 has no strap and is left to the buses in the channels and the hub.
 
-In the hub and the port strip the cells draw their current from the M1 and M2 rails, and the rail length between taps sets the drop. M5 straps 0.12 um wide therefore stand 5.4 um apart for each supply, and meet M8 straps at 10.8 um through stacked vias of at most four by four cuts. The VDD and VSS straps stand half a pitch apart, because the rail vias under a strap close a few M4 tracks and no gcell column should lose those of both. The drop of run 17's layout with this grid laid again solves to 1.14% (VDD) and 1.12% (VSS), with the slices at 2.4 and 2.7 mV and the worst cells at the dispatch copies in the middle of the hub (runs, Top routing, run 21), and sign-off read 1.042% and 1.026% on the routed layout of run 24 against the top's 1.4%. Run 17's grid, with hub M5 at 10.8 um, M7 at 10.8 um and M8 at 21.6 um, read 5.66% and 6.26%.
+In the hub and the port strip the cells draw their current from the M1 and M2 rails, and the rail length between taps sets the drop. M5 straps 0.12 um wide therefore stand 5.4 um apart for each supply, and meet M8 straps at 10.8 um through stacked vias of at most four by four cuts. The VDD and VSS straps stand half a pitch apart, because the rail vias under a strap close a few M4 tracks and no gcell column should lose those of both. The drop of run 17's layout with this grid laid again solves to 1.14% (VDD) and 1.12% (VSS), with the slices at 2.4 and 2.7 mV and the worst cells at the dispatch copies in the middle of the hub (runs, Top routing, run 21), and sign-off read 1.042% and 1.026% on the routed layout of run 24, and 1.174% and 1.144% on the closed top of run 26, against the top's 1.4%. Run 17's grid, with hub M5 at 10.8 um, M7 at 10.8 um and M8 at 21.6 um, read 5.66% and 6.26%.
 
 In the slice, M5 straps stand at a 2.7 um pitch and the M6 straps are 0.576 um wide at a 10.8 um pitch. Each SRAM has M5 straps of its own over its M4 supply pins, tied up to M6, because the core's straps stop at the SRAMs' halo. The static IR limit of 2% on each rail is shared between the levels, because their drops add.
 

@@ -211,3 +211,16 @@ The base is now the slice of slice sign-off 17 (its layout unchanged since sign-
 On top run 26 the top's round repaired 14 endpoints that missed setup at 0.8333 ns with 684 buffers on the ``in_data`` input paths and 21 resizes, and hold with 266 buffers: 1,432 cells touched (2.0% of 71,626, against 2,865), 2,291 nets routed again in place, no router marker, and setup +0.0055 ns and hold +0.0086 ns in the flow. ``make rev120-checks`` passes: the slice's rounds touched 909 distinct cells (2.53%) and the top's 1,432 (2.00%), macros, grid, limits, feed points and the slice's abstract are the base's, and SLVT is 8.5% of the slice's cells and 30.1% of the top's. ``make flat-timing-rev120`` passes all four runs (func slow setup +0.0014 ns, hold +0.0249 ns; func fast hold +0.0089 ns), and ``make equiv-rev120`` proves the slice's three rounds and the top's round equal to their bases. The top's proof failed first, because the slice view's path was relative and the checker runs in a folder of its own; the view is now copied beside the netlists (tools/equiv.mk).
 
 Slice revision sign-off 3 is ``signoff run signoff/iwc_slice_eco.toml --record`` at commit 20fdfa9, on the same layout as sign-off 2, with the same figures: ``SIGNOFF OPEN iwc_slice_eco (not signed off): 28 passed; open: clocks`` (port skew 0.042371 ns against 0.041665 ns).
+
+Top revision sign-off 1 is ``signoff run signoff/iwc_eco.toml --record`` at commit 07de730, on the top's round over top run 26, with the slice revision's views and GDS (excerpt)::
+
+    PASS  slack        42 of 42 items passed          (setup +0.022032 ns, hold +0.0059 ns at 0.8333 ns)
+    PASS  frozen       (0 changes to macros, grid, pins and tree)
+    PASS  goals        3 of 3 items passed            (ECO cells 2.1305%, at most 4)
+    PASS  ir           drop/VDD 1.2241 %, drop/VSS 1.1994 % (at most 1.4), power 602.8 mW on +test=workload +period_ns=0.8333
+    PASS  electrical, clocks, drc, lvs, routing, gatesim, mutants, equiv, bench and 17 more
+    OPEN  levels       0 of 1 items passed
+        fail iwc_slice: build/signoff/iwc_slice_eco/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN iwc_eco (not signed off): 29 passed; open: levels
+
+Sign-off counts the round's cells as 950 added, 138 moved and 438 resized (2.13% of the base's), where the project's own count of distinct cells is 1,432 (2.00%). The slices' revision view states no minimum period over 0.8333 ns, since the slice's rounds repaired its internal paths on the flow's timer. ``make handoff`` wrote the hand-off views of both revisions and both levels from these databases (build/handoff/base and build/handoff/rev120).

@@ -402,3 +402,63 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 58,823 placed, 77,380 after the round
      - Top routing
+   * - top run 25, setup on the global routes
+     - iwc
+     - 62b9d14
+     - closing passes, GDS, every sign-off check (--record)
+     - +0.032 (sign-off)
+     - 0
+     - +0.005 (sign-off)
+     - no gcell edge short of tracks
+     - DRC, LVS and routing pass; 1 pin over the slew limit
+     - 235,408 die
+     - 58,823 placed, 62,523 after routing, 71,601 after the closing passes
+     - Top routing
+   * - slice sign-off 17
+     - iwc_slice
+     - 20fdfa9
+     - every check, --record, on the GDS written without time stamps
+     - +0.031
+     - 0
+     - +0.013
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 29,635 placed, 35,890 routed
+     - Slice clock tree, routing and sign-off
+   * - top run 26, held port buffers sized
+     - iwc
+     - aa5fd54 (sign-off at 20fdfa9)
+     - closing passes, GDS, every sign-off check (--record)
+     - +0.0325 (sign-off)
+     - 0
+     - +0.0052 (sign-off)
+     - no gcell edge short of tracks
+     - DRC, LVS and routing pass
+     - 235,408 die
+     - 58,823 placed, 62,523 after routing, 71,626 after the closing passes
+     - Top routing
+   * - slice revision sign-off 3
+     - iwc_slice (0.8333 ns)
+     - 20fdfa9
+     - every check, --record
+     - +0.026
+     - 0
+     - +0.011
+     - none
+     - DRC, LVS and routing pass; port skew open
+     - 20,765 die
+     - 35,986 after three rounds (909 cells touched)
+     - 1.20 GHz revision
+   * - top revision sign-off 1
+     - iwc (0.8333 ns)
+     - 07de730
+     - every check, --record
+     - +0.022
+     - 0
+     - +0.006
+     - none
+     - DRC, LVS and routing pass; level check open on the slice
+     - 235,408 die
+     - 72,576 after one round (1,432 cells touched)
+     - 1.20 GHz revision
