@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 66000
+cells = 33000
 
 [[timing.clock]]
 name = "clk"
