@@ -1,7 +1,8 @@
 // Toggle handshake that carries one held word between two clock domains.
 module iwc_crossing #(
   parameter WIDTH      = 8,
-  parameter ECHO_RESET = 0         // the receiver's reset clears the echo
+  parameter ECHO_RESET = 0,        // the receiver's reset clears the echo
+  parameter USE_FILLED = 1         // take only a word sent since the sender's reset
 ) (
   input  wire             send_clk,
   input  wire             send_rst_n,
@@ -43,9 +44,11 @@ module iwc_crossing #(
   wire done  = open & quiet;
   wire start = quiet & ~open & (pending | need_seen);
 
-  // The reset can toggle req. It also clears filled, so the receiver echoes
-  // that toggle without taking a word, and hold keeps its last word so that
-  // a transfer in flight is never torn.
+  // The reset can toggle req. It also clears filled, so a receiver that reads
+  // filled echoes that toggle without taking a word, and hold keeps its last
+  // word so that a transfer in flight is never torn. The reset must outlast the
+  // handshake's round trip, so that no toggle sent before it is unechoed when
+  // the sender starts again.
   always @(posedge send_clk) begin
     if (!send_rst_n) begin
       req     <= 1'b0;
@@ -91,8 +94,11 @@ module iwc_crossing #(
   end
 
   // filled is read without a synchronizer, like hold. It falls only in the
-  // sender's reset, after which the sender sends its word again.
-  assign recv_take = (req_seen ^ ack) & filled;
+  // sender's reset, after which the sender sends its word again. A receiver
+  // whose clock is slower than the take takes to settle does without it, because
+  // the sender's reset could then drop it on the take's own edge; the words it
+  // then takes again are words that were sent.
+  assign recv_take = (req_seen ^ ack) & (filled | (USE_FILLED == 0));
 
   always @(posedge recv_clk) begin
     if (!recv_rst_n)

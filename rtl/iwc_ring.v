@@ -142,7 +142,8 @@ module iwc_ring (
   // The ring's reset outlasts the status synchronizers, so the echo takes it
   iwc_crossing #(
     .WIDTH      (78),
-    .ECHO_RESET (1)
+    .ECHO_RESET (1),
+    .USE_FILLED (0)
   ) u_status (
     .send_clk     (clk),
     .send_rst_n   (rst_n),

@@ -20,7 +20,15 @@ module iwc_slice_lru (
   reg  [6:0] tree [0:31];
   wire [6:0] bits;
 
-  assign bits = tree[lookup_set];
+  // The touch of the last decision is written one cycle after it. A lookup in that cycle
+  // walks the bits that the touch writes when it is to the same set, so that each walk sees
+  // every allocation and hit decided before it.
+  reg        touch_q;
+  reg  [4:0] touch_set_q;
+  reg  [2:0] touched;
+  reg  [6:0] updated;
+
+  assign bits = (touch_q && touch_set_q == lookup_set) ? updated : tree[lookup_set];
 
   // VICTIM WALK
   wire       low_any;
@@ -48,13 +56,7 @@ module iwc_slice_lru (
   assign victim        = victim_ok ? (8'd1 << index) : 8'd0;
 
   // UPDATE
-  // The touch lands one cycle after the decision, off the decision's path. A lookup in that
-  // cycle sees the older bits, which only steers the choice among ways that are free.
-  reg        touch_q;
-  reg  [4:0] touch_set_q;
-  reg  [2:0] touched;
-  reg  [6:0] updated;
-
+  // The touch is registered off the decision's path and written in the next cycle.
   always @(posedge clk) begin
     touch_q     <= touch & ~clear;
     touch_set_q <= touch_set;
