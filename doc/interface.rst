@@ -251,7 +251,7 @@ A write to a line that the block owns returns its credit at most 9 cycles after 
 Write rate
 ----------
 
-The block accepts one write a cycle. Full-line writes to owned lines keep that rate whenever no two consecutive writes go to the same slice, in any order of slices otherwise. Sequential lines rotate through all eight slices and so keep full rate. Random traffic, in which each write goes to any slice with equal chance, loses about 5%.
+The block accepts one write a cycle. Full-line writes to owned lines keep that rate whenever no two consecutive writes go to the same slice and no line is written again within 16 writes, in any order of slices otherwise. Sequential lines rotate through all eight slices and so keep full rate. Random traffic, in which each write goes to any slice with equal chance, loses about 5%. The rates below hold with the root complex's credit loop of 8 or 9 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +262,11 @@ The block accepts one write a cycle. Full-line writes to owned lines keep that r
    * - sequential lines
      - 100.0
      - ``write_rate_pct``
-   * - random order, no two consecutive writes to one slice
+   * - random order, no two consecutive writes to one slice and no line written again within 16 writes
      - 100.0
      - ``spread_rate_pct``
    * - random order of 1,024 lines, each slice equally likely, 2,048 writes
-     - 94.0 to 96.5
+     - 94.0 to 96.5, the mean of four such sequences
      - ``random_rate_pct``
    * - one slice alone
      - 50.0

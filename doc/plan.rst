@@ -129,9 +129,9 @@ The slice starts one operation every two cycles. The two cycles of an operation 
 
 The S2 decision is one cycle of logic after the tag SRAM's output, and takes the S1 match from registers beside it. The tables, the pending entries and the pseudo-LRU are updated at the end of S2, so the next operation, which reaches S1 two cycles later, matches against the outcome. This is the only forwarding in the slice. Because the data SRAMs sample their write at the end of S2, the way select and the write enable lie on the same critical path as the decision registers.
 
-The push read is not an operation. It is sampled in the cycle after ``push_go`` is captured, unless that cycle holds an S2 data access or a merge write. It then goes one cycle later, and S1 starts nothing in the cycle in which it waited, so the later cycle is free. ``push_valid`` follows 4 edges after the capture in either case. With the commit path of the budget below, a write's push read falls 6 cycles after its S1, in the first cycle of a pair, so in steady traffic it never waits. The commit queue never sends ``push_go`` to one slice in two cycles in a row, so push reads are at least two cycles apart and a read never waits twice.
+The push read is not an operation. It is sampled in the cycle after ``push_go`` is captured, unless that cycle holds an S2 data access or a merge write. It then goes one cycle later, and S1 starts nothing in the cycle in which it waited, so the later cycle is free. ``push_valid`` follows 4 edges after the capture in either case. With the commit path of the budget below, a write's push read falls 6 cycles after its S1, in the first cycle of a pair, so in traffic of full-line writes it never waits. The commit queue never sends ``push_go`` to one slice in two cycles in a row, so push reads are at least two cycles apart and a read never waits twice.
 
-A partial hit reads the old data and parity in its own S2 slot, in which it writes no data. S3 merges the write's bytes over the old ones and keeps the stored parity of the bytes it does not write, and S4 writes the merged line. S1 starts nothing in S3, so the next operation's S2 comes after the merge write. The merge lands at S1 + 3, at least three cycles before the write's own push read can come, although the write was reported ready in S2. A slice that takes only partial hits runs at one write in three cycles.
+A partial hit reads the old data and parity in its own S2 slot, in which it writes no data. S3 merges the write's bytes over the old ones and keeps the stored parity of the bytes it does not write, and S4 writes the merged line. S1 starts nothing in S3, so the next operation's S2 comes after the merge write. The merge lands at S1 + 3, at least three cycles before the write's own push read can come, although the write was reported ready in S2. A slice that takes only partial hits runs at one write in 3.5 cycles on average (3 and 4 in turn), because every other push read waits a cycle for a merge write.
 
 S1 starts nothing in these cases and no others.
 
