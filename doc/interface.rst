@@ -231,7 +231,7 @@ Every mesh link uses credits. After a reset of the block each sender holds no cr
      - ``cl_rcl_ack``
      - 4
 
-The recall link is the exception to the general rule. The home agent starts with its 4 recall credits after every reset, and the block never sends an acknowledge except in answer to a recall. The recall ID names the credit, so the home agent never has two recalls with one ID outstanding.
+The recall link is the exception to the general rule. The home agent starts with its 4 recall credits after every reset, and the block never sends an acknowledge except in answer to a recall. The recall ID names the credit, so the home agent never has two recalls with one ID outstanding. The home agent never has two recalls of one line outstanding.
 
 Grants are never back-pressured. A slice has at most 8 open claims, so the claim ID space (8 slices by 8 entries) cannot overflow.
 
@@ -291,7 +291,7 @@ A write to a line that the block does not hold allocates a way and sends a claim
 
 The home agent takes a line back with a recall. The block answers every recall with exactly one acknowledge carrying the recall's ID.
 
-* A recall of a line that the block does not own (absent, or claimed but not yet granted) is acknowledged at once. The open claim stays open and its grant is still expected.
+* A recall of a line that the block does not own (absent, or claimed but not yet granted) is acknowledged at once, 7 cycles after the recall is taken plus the operations that its slice takes first (the one in progress, and the grants, reclaims and other recalls waiting in it). The open claim stays open and its grant is still expected.
 * A recall of an owned line whose pending write-update has committed is acknowledged after that write-update has left on ``wu_``. The mesh stop keeps that write-update ahead of the acknowledge.
 * A recall of an owned line whose write is ready but not yet committed withdraws that write's ready report. The line keeps only the withdrawn write's bytes: it becomes partial with that write's byte enables, or stays whole if the write was a full line. The line loses ownership, the recall is acknowledged, and the line claims again. The write commits after the new grant, in its stream's order.
 * A recall of an owned line with nothing pending invalidates the line and is acknowledged.
@@ -299,9 +299,9 @@ The home agent takes a line back with a recall. The block answers every recall w
 
 Each slice has a claim table of 8 entries, one for each open claim, shared by the four classes. ``claim_limit[c]`` caps the open claims of class c in one slice but reserves no entry, so the limits may add up to more than 8 (the defaults add up to 32). A claim starts only when its class is below its limit and the table has a free entry. Otherwise the write parks until grants free what it lacks. An entry is freed when its grant is taken.
 
-A withdraw never waits for the claim table. The acknowledge leaves when the withdraw has settled, even with all 8 entries open. The line keeps its way and the withdrawn write's bytes, and claims again as soon as the table has a free entry and the write's class is below its limit. That claim goes ahead of every parked and new write of the slice, and its class counts it like any other. This cannot deadlock, because every open claim is sent, the home agent grants it without waiting for anything from this block, and no acknowledge waits for a table entry.
+A withdraw never waits for the claim table. The acknowledge leaves when the withdraw has settled, 11 cycles after the recall is taken plus the operations that its slice takes first, even with all 8 entries open. The line keeps its way and the withdrawn write's bytes, and claims again as soon as the table has a free entry and the write's class is below its limit. That claim goes ahead of every parked and new write of the slice, and its class counts it like any other. This cannot deadlock, because every open claim is sent, the home agent grants it without waiting for anything from this block, and no acknowledge waits for a table entry.
 
-The home agent must keep a grant and a recall of one line in the order it sends them. It serves a claim of a line only when no recall of that line is outstanding, because a withdraw sends the acknowledge and the new claim together and the mesh does not order them. A grant that arrives for a line that was recalled while its claim was open makes the line owned again.
+The home agent must keep a grant and a recall of one line in the order it sends them. A grant and a recall of one line in one cycle are taken grant first. It serves a claim of a line only when no recall of that line is outstanding, because a withdraw sends the acknowledge and the new claim together and the mesh does not order them. A grant that arrives for a line that was recalled while its claim was open makes the line owned again.
 
 Ordering cases
 --------------
@@ -324,13 +324,13 @@ Ordering cases
    * - a recall against a pending push, an open claim, or parked writes
      - as in the recall rules above
    * - a grant against a recall of the same line
-     - the home agent's order decides; the block follows it
+     - the home agent's order decides, as in the recall rules above
    * - a way-mask change with lines in flight
      - the new mask applies to victims chosen after it lands; lines outside the new mask stay valid and can hit; claims in flight complete
    * - a claim-limit change with claims open
      - open claims stay; a class at or over its new limit starts no claim until it is below it
    * - a withdraw with the claim table full or its class at its limit
-     - acknowledged at once; the claim made again waits for a free entry with its class below its limit, then goes ahead of new claims
+     - acknowledged when the withdraw has settled; the claim made again waits for a free entry with its class below its limit, then goes ahead of new claims
    * - a way mask of zero
      - read as all ways; sets the error status bit ``mask_zero``
    * - a claim limit of zero
@@ -358,6 +358,8 @@ Protocol errors at the ports are dropped and counted in the ring's error status.
      - dropped; counted in ``extra_credit``
    * - a grant whose ID has no open claim
      - dropped; counted in ``stray_grant``
+
+A write with no credit is counted only in ``no_credit``, whatever its address.
 
 Resets
 ------
@@ -479,6 +481,8 @@ A write to this node (bit 31 low, node ID equal to ``ring_node_id``) updates the
      - ro
      - 0x0000
      - count, saturates
+
+Bits outside the field named here are not stored and read as zero.
 
 ``error_status`` bits: 0 ``misaligned``, 1 ``no_credit``, 2 ``extra_credit``, 3 ``stray_grant``, 4 ``mask_zero``, 5 ``limit_zero``, 15:8 parity error of slice 0 to 7. The status and counts are cleared by ``rst_n`` and live on the mesh side. The ring node holds a copy that the mesh side refreshes in one transfer whenever it changes, so a read returns a value at most 16 ``clk`` plus 8 ``ring_clk`` cycles old.
 
