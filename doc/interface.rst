@@ -374,7 +374,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - clears
      - keeps
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and 3 ``ring_clk`` cycles, whichever is longer
      - every mesh register, the tag SRAMs (cleared in 32 cycles after release), every credit count, the error status and counts
      - the ring registers
    * - ``ring_rst_n``
@@ -384,10 +384,10 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 
 From the first rising ``clk`` edge after ``rst_n`` is asserted, and for as long as it stays low, the block drives ``iw_credit``, ``wu_valid``, ``cl_req_valid`` and ``cl_rcl_ack`` low and accepts no transfer. Before that first edge the outputs hold their last value.
 
-* The block counts ``wu_credit``, ``cl_req_credit``, ``cl_gnt_valid`` and ``cl_rcl_valid`` from rising edge 8 after ``rst_n`` is sampled high. Pulses before that are ignored, so the link partners must not send them earlier.
+* The block counts ``wu_credit``, ``cl_req_credit``, ``cl_gnt_valid`` and ``cl_rcl_valid`` from rising edge 8 after ``rst_n`` is sampled high (the edge that first samples it high is edge 0). Pulses before that are ignored, so the link partners must not send them earlier.
 * After ``rst_n`` the slices clear their tags and the mesh side requests one whole register image from the ring node. The first ``iw_credit`` follows once both are done, at most 48 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``rst_n`` rises, when ``ring_rst_n`` is high. If the ring is in reset, the bound counts from the later of the two releases. The 10 initial credits then follow, one a cycle.
 * A mesh reset alone keeps the ring registers. The image that the mesh side reloads holds them, so no write is taken with default settings.
-* While ``ring_rst_n`` is low the node forwards nothing and drives ``ring_out_valid`` low. A packet on ``ring_in`` is taken from rising ``ring_clk`` edge 3 after ``ring_rst_n`` is sampled high. A ring reset alone sends the default register image to the mesh side in one transfer once it ends.
+* From the first rising ``ring_clk`` edge after ``ring_rst_n`` is asserted, and while it stays low, the node forwards nothing and drives ``ring_out_valid`` low. A packet on ``ring_in`` is taken from rising ``ring_clk`` edge 3 after ``ring_rst_n`` is sampled high (the edge that first samples it high is edge 0). A ring reset alone sends the default register image to the mesh side in one transfer, at most 12 ``ring_clk`` plus 8 ``clk`` cycles after ``ring_rst_n`` rises.
 * Each reset clears only its own side of a crossing, and the crossing recovers from either side alone.
 * After scan shift both resets must be applied, because the ring registers then hold shifted data.
 * At power-up both resets are asserted together, or ``ring_rst_n`` first, with both clocks running. The ring reset sets the status crossing's echo, so the mesh side leaves a minimum-length reset with a known echo and the first status reads return known values.

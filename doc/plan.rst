@@ -211,7 +211,7 @@ Clocks and resets
 
 ``clk`` drives all mesh logic at the top and in the slices. ``ring_clk`` drives only the ring node and the ring side of its two crossings. Nothing else crosses between the clocks.
 
-Each crossing is a toggle handshake on two-flop synchronizers, and its word is held stable while a toggle is in flight. The receiving side asks for a word after its own reset, and the sending side answers with its current word, so a reset of either side alone recovers. This is how the mesh side reloads the whole register image after ``rst_n``, and how a ring reset alone sends the defaults to the mesh.
+Each crossing is a toggle handshake on two-flop synchronizers, and its word is held stable while a toggle is in flight. The receiving side asks for a word after its own reset, and the sending side answers with its current word, so a reset of either side alone recovers. This is how the mesh side reloads the whole register image after ``rst_n``, and how a ring reset alone sends the defaults to the mesh. The status crossing takes its word on the synchronized toggle alone. The image crossing also waits for filled, a flag that the sender sets when it sends and clears in its reset, so that an armed parity flip is never taken twice.
 
 Each reset is asserted asynchronously and released through ``iwc_reset_sync`` in its own domain. The synchronizer flops are the only ones with an asynchronous reset and stay off the scan chains. All other registers use synchronous reset, because the kit's scan flops have none. Every clock gate's enable includes the synchronized reset, so registers behind a gate are reset too. With ``test_mode`` high the synchronizer passes the reset pin straight through, so that scan controls it.
 
@@ -224,7 +224,7 @@ The top's tree balances its own registers against the slices' clock pins with th
 
 Both trees are built with no skew on purpose (``-max_skew 0``). With a 10 ps bound the tree builder kept back 92 ps at the top (53 ps in the slice) for skew on purpose that it then could not use, and padded every branch to that reserve: on run 22's placement the top's registers arrived at about 988 ps, against 747 ps without the reserve, and hold repair after the tree took 6,204 buffers against 2,290. The slice's tree came out 27 ps shallower at its view (max_clock_tree_path 296 ps against 323 ps). Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
 
-The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls, and the crossings need nothing more, so both minimum lengths carry margin. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
+The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls. Each reset's minimum length outlasts the handshake's round trip of the crossing that it clears, so no toggle sent before the reset is still unechoed when the sender starts again. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
 
 * Tag path: 2 ``clk`` for the synchronizer, 1 for the slice's reset register, 32 for the tag clear and 2 from ``init_done`` to the ``iw_credit`` register, 37 ``clk`` in all.
 * Image path: 2 ``clk`` for the synchronizer, about 3 ``ring_clk`` for the request to reach the ring side and its word to leave, and 5 ``clk`` to synchronize, load the copy and register the credit, 7 ``clk`` plus 3 ``ring_clk`` in all.
