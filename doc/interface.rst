@@ -598,3 +598,33 @@ The slice ``iwc_slice`` is hardened once and placed eight times. Its ports are r
      - the tag clear after reset has finished
 
 A withdraw races with the commit queue. The commit queue takes ``wd_valid`` in the cycle after it leaves the slice and clears the entry's ready bit unless the entry commits in that cycle or has committed. A ``push_go`` with the withdrawn tag that the slice captures up to 3 edges after ``wd_valid`` left it means that the write committed, and the slice pushes it and then acknowledges the recall.
+
+The slice's inputs rely on the spacing that the top gives them, listed below as the top produces it. A spacing of n cycles means that the later signal is high at the slice's pins n cycles after the earlier one at the soonest. The grant row holds for any home agent, because the top passes on only the grants of claims that it has sent. The recall row assumes a home agent that sends a recall in the same cycle as the acknowledge that frees its ID, which is the soonest that the link allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - follows
+     - spacing, cycles
+   * - ``push_go``
+     - the last ``push_go`` to the same slice
+     - 2, so never in two cycles in a row
+   * - ``push_go`` with a tag
+     - ``rdy_valid`` with that tag
+     - 2
+   * - ``gnt_valid`` of an entry
+     - ``clm_valid`` of that entry
+     - 4
+   * - ``clm_credit``
+     - the ``clm_valid`` whose buffer slot it returns
+     - 2
+   * - ``wr_valid``
+     - the ``wr_slot`` that returned its slot
+     - 2
+   * - ``rcl_valid`` with a recall ID
+     - ``ack_valid`` with that ID
+     - 4
+   * - ``wr_valid`` with a commit tag
+     - ``push_go`` with that tag
+     - 2
