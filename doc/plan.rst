@@ -127,7 +127,7 @@ The slice starts one operation every two cycles. The two cycles of an operation 
      - partial hit only
      - merge write of data and parity
 
-The S2 decision is one cycle of logic after the tag SRAM's output, and takes the S1 match from registers beside it. The tables, the pending entries and the pseudo-LRU are updated at the end of S2, so the next operation, which reaches S1 two cycles later, matches against the outcome. This is the only forwarding in the slice. Because the data SRAMs sample their write at the end of S2, the way select and the write enable lie on the same critical path as the decision registers.
+The S2 decision is one cycle of logic after the tag SRAM's output, and takes the S1 match from registers beside it. The tables and the pending entries are updated at the end of S2, so the next operation, whose S1 follows, matches against the outcome. The pseudo-LRU tree of the set is written one cycle later, off the decision's path, and a walk in that cycle takes the bits that the pending write carries when it is to the same set, so each walk sees every allocation and hit decided before it. Because the data SRAMs sample their write at the end of S2, the way select and the write enable lie on the same critical path as the decision registers.
 
 The push read is not an operation. It is sampled in the cycle after ``push_go`` is captured, unless that cycle holds an S2 data access or a merge write. It then goes one cycle later, and S1 starts nothing in the cycle in which it waited, so the later cycle is free. ``push_valid`` follows 4 edges after the capture in either case. With the commit path of the budget below, a write's push read falls 6 cycles after its S1, in the first cycle of a pair, so in traffic of full-line writes it never waits. The commit queue never sends ``push_go`` to one slice in two cycles in a row, so push reads are at least two cycles apart and a read never waits twice.
 
