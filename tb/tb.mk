@@ -45,7 +45,25 @@ SLICE_TB_RUN_random   := +test=random +seed=7
 SLICE_TB_RUN_narrow   := +test=narrow +seed=8
 SLICE_TB_RUN_setorder := +test=setorder +seed=9
 
-.PHONY: bench bench-sim bench-build bench-slice
+# CROSSING TIMING
+# The ring node alone at the functional clocks in the four-state simulator, with resets swept
+# across the transfers of both crossings. The run at the stated minimum reset lengths must
+# pass. Two bad inputs must fail: mesh resets of 16 clk cycles, and a receiver that takes on
+# the sender's toggle without its synchronizer.
+CROSSING_TB_TOP     := iwc_crossing_tb
+CROSSING_TB_SOURCES := tb/iwc_crossing_tb.sv
+CROSSING_TB_RTL     ?= rtl/iwc_ring.v rtl/iwc_crossing.v rtl/iwc_sync.v rtl/iwc_reset_sync.v
+CROSSING_CASE       := $(TB_DIR)/cases/crossing_unsynchronized/iwc_crossing.v
+CROSSING_RUNS       := minimum short unsynchronized
+CROSSING_LOGS        = $(foreach run,$(CROSSING_RUNS),$(TB_DIR)/crossing/$(run).log)
+
+CROSSING_RUN_minimum        :=
+CROSSING_RUN_short          := +mesh_reset_cycles=16
+CROSSING_RUN_unsynchronized :=
+
+crossing_rtl = $(if $(filter unsynchronized,$(1)),$(filter-out %/iwc_crossing.v,$(CROSSING_TB_RTL)) $(CROSSING_CASE),$(CROSSING_TB_RTL))
+
+.PHONY: bench bench-sim bench-build bench-slice crossing-timing
 
 # VERILATOR
 
@@ -80,10 +98,11 @@ $(TB_DIR)/slice_runs/%.log: $(SLICE_TB_BINARY)
 TOP_LOGS   = $(foreach run,$(TB_RUNS),$(TB_DIR)/runs/$(run).log)
 SLICE_LOGS = $(foreach run,$(SLICE_TB_RUNS),$(TB_DIR)/slice_runs/$(run).log)
 
-bench: $(TOP_LOGS) $(SLICE_LOGS)
+bench: $(TOP_LOGS) $(SLICE_LOGS) $(CROSSING_LOGS)
 	@status=0; \
 	$(call tb_report,$(TB_DIR)/runs,$(TB_RUNS),) || status=1; \
 	$(call tb_report,$(TB_DIR)/slice_runs,$(SLICE_TB_RUNS),slice/) || status=1; \
+	$(crossing_report) || status=1; \
 	exit $$status
 
 bench-slice: $(SLICE_LOGS)
@@ -107,3 +126,30 @@ $(TB_DIR)/sim/%.log: $(TB_SOURCES) $(TB_MODELS) $(TB_RTL)
 
 bench-sim: $(foreach run,$(TB_RUNS),$(TB_DIR)/sim/$(run).log)
 	@$(call tb_report,$(TB_DIR)/sim,$(TB_RUNS),)
+
+$(CROSSING_CASE): $(filter %/iwc_crossing.v,$(CROSSING_TB_RTL)) tests/cases/crossing_unsynchronized/make_case.sh
+	bash tests/cases/crossing_unsynchronized/make_case.sh $< $@
+
+$(TB_DIR)/crossing/unsynchronized.log: $(CROSSING_CASE)
+
+$(TB_DIR)/crossing/%.log: $(CROSSING_TB_SOURCES) $(CROSSING_TB_RTL)
+	mkdir -p $(TB_DIR)/crossing
+	$(SIM) $(SIM_TOP) $(CROSSING_TB_TOP) $(CROSSING_TB_SOURCES) $(call crossing_rtl,$*) $(CROSSING_RUN_$*) \
+	  > $@.tmp 2>&1; true
+	mv $@.tmp $@
+
+# Each bad input must fail on every crossing named, in its last line.
+crossing_expect = result=$$(grep -v -e '^- ' -e ': warning: ' $(TB_DIR)/crossing/$(1).log | tail -1); \
+	printf '%-15s %s (bad input)\n' crossing/$(1) "$$result"; \
+	grep -h '^FIGURE .*crossing' $(TB_DIR)/crossing/$(1).log | sed 's/^/                /'; \
+	for name in $(2); do echo "$$result" | grep -Eq "^BENCH FAIL .*$$name [1-9]" \
+	    || { echo "crossing/$(1): the $$name crossing passed a bad input"; status=1; }; done;
+
+crossing_report = (status=0; \
+	$(call tb_report,$(TB_DIR)/crossing,minimum,crossing/) || status=1; \
+	$(call crossing_expect,short,status) \
+	$(call crossing_expect,unsynchronized,status image) \
+	exit $$status)
+
+crossing-timing: $(CROSSING_LOGS)
+	@$(crossing_report)
