@@ -372,7 +372,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - clears
      - keeps
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles or 3 ``ring_clk`` cycles, whichever is longer
      - every mesh register, the tag SRAMs (cleared in 32 cycles after release), every credit count, the error status and counts
      - the ring registers
    * - ``ring_rst_n``

@@ -224,7 +224,7 @@ The top's tree balances its own registers against the slices' clock pins with th
 
 Both trees are built with no skew on purpose (``-max_skew 0``). With a 10 ps bound the tree builder kept back 92 ps at the top (53 ps in the slice) for skew on purpose that it then could not use, and padded every branch to that reserve: on run 22's placement the top's registers arrived at about 988 ps, against 747 ps without the reserve, and hold repair after the tree took 6,204 buffers against 2,290. The slice's tree came out 27 ps shallower at its view (max_clock_tree_path 296 ps against 323 ps). Each ingress FIFO entry, each copy of the dispatch register and each capture register of the push mux has a clock gate for each eighth of its data, which keeps every gated branch within its byte lanes and no deeper than the free branches. The FIFO entry gates are enabled by every accepted transfer that finds room, so that the OR of the 64 byte enables stays off their enable paths. The top's port registers lie within 5% of the period of their mean arrival at sign-off (run records, Top routing, run 11).
 
-The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls, and the crossings need nothing more, so both minimum lengths carry margin. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
+The minimum lengths, the first counting cycles and the first-credit bound are given in the IWC interface note (Resets). A synchronous reset clears every register at the first edge after the synchronizer output falls. The mesh reset must also outlast the echo of the status crossing. A status toggle sent just before the reset can reach the ring's first synchronizer flop on the ``ring_clk`` edge before the reset is asserted, and its echo then changes on the second ``ring_clk`` edge after that one, up to 20 ns after the assertion. A mesh side that left its reset before then would read the old echo as quiet, load a new word and toggle again while the ring takes on the late echo. The handshake then stays one toggle out of step, and the ring takes a word that changed within the same ``ring_clk`` cycle at every edge until the next reset. The mesh reset therefore lasts 3 ``ring_clk`` cycles (30 ns, one cycle of margin) or 16 ``clk`` cycles, whichever is longer. The timed crossing bench finds such takes with mesh resets of 16 to 22 ``clk`` cycles and none from 23 cycles on. The ring reset keeps 4 ``ring_clk`` cycles with margin, because the mesh side echoes a toggle within 3 ``clk`` cycles. After ``rst_n`` rises the first credit waits for two paths that run in parallel.
 
 * Tag path: 2 ``clk`` for the synchronizer, 1 for the slice's reset register, 32 for the tag clear and 2 from ``init_done`` to the ``iw_credit`` register, 37 ``clk`` in all.
 * Image path: 2 ``clk`` for the synchronizer, about 3 ``ring_clk`` for the request to reach the ring side and its word to leave, and 5 ``clk`` to synchronize, load the copy and register the credit, 7 ``clk`` plus 3 ``ring_clk`` in all.
@@ -512,3 +512,5 @@ A SystemVerilog transaction model predicts the LLC image, each stream's write-up
      - each reset alone and both together in traffic, first accesses, a grant delayed across a mesh reset
    * - ``test=crossing``
      - resets in each cycle of an image or status transfer
+   * - ``crossing-timing``
+     - the ring node alone at both functional clocks, with minimum-length mesh and ring resets swept in 10 ps steps over 40 ns from a word load. Every take must come at least one receiver period after the last change of its word and of the take itself.

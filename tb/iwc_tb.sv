@@ -8,6 +8,8 @@ module iwc_tb;
   real       period_ns = 0.8695;
   real       ring_period_ns = 10.0;
   real       ring_phase_ns;
+  real       mesh_reset_ns;
+  int        mesh_reset_cycles;
   string     test = "workload";
   int        seed = 1;
   bit        verbose;
@@ -23,6 +25,7 @@ module iwc_tb;
   localparam int FIRST_EDGE = 8;
   localparam int FIRST_RING_EDGE = 3;
   localparam int MESH_RESET_CYCLES = 16;
+  localparam int MESH_RESET_RING_CYCLES = 3;
   localparam int RING_RESET_CYCLES = 4;
   localparam int OWNED_CREDIT_LIMIT = 9;
   localparam int OWNED_PATH_CYCLES = 6;
@@ -235,6 +238,12 @@ module iwc_tb;
     // The ring clock's phase ends in 2 or 7 ps, so its edges never meet a clk edge at the base period.
     ring_phase_ns = 0.5 + 0.001 * (random.range(0, 8000) / 5 * 5 + 2);
     model.settle_cycles = longint'($ceil(8.0 * ring_period_ns / period_ns)) + 8 + 4;
+    // The mesh reset lasts 16 clk cycles or 3 ring_clk cycles, whichever is longer, so that the
+    // status crossing echoes any toggle sent before it.
+    mesh_reset_ns = MESH_RESET_CYCLES * period_ns;
+    if (MESH_RESET_RING_CYCLES * ring_period_ns > mesh_reset_ns)
+      mesh_reset_ns = MESH_RESET_RING_CYCLES * ring_period_ns;
+    mesh_reset_cycles = int'($ceil(mesh_reset_ns / period_ns));
     // The default image after a ring reset has no stated bound, so 15 ring_clk and 12 clk cycles are allowed.
     model.ring_reset_settle_cycles = longint'($ceil(15.0 * ring_period_ns / period_ns)) + 8 + 4;
     fork
@@ -800,9 +809,9 @@ module iwc_tb;
     foreach (reset_recalls[i])
       ha_recall_queue.push_back(reset_recalls[i]);
     reset_recalls.delete();
-    #(start_ns + period_ns * (MESH_RESET_CYCLES - 3) - $realtime);
+    #(start_ns + mesh_reset_ns - period_ns * 3 - $realtime);
     reset_noise = 0;
-    #(start_ns + period_ns * MESH_RESET_CYCLES - $realtime);
+    #(start_ns + mesh_reset_ns - $realtime);
     rst_n = 1'b1;
     mesh_release_ns = $realtime;
   endtask
@@ -853,7 +862,7 @@ module iwc_tb;
     ring_rst_n = 1'b0;
     fork
       begin
-        repeat (MESH_RESET_CYCLES) @(posedge clk);
+        repeat (mesh_reset_cycles) @(posedge clk);
         #(period_ns / 2.0);
         rst_n = 1'b1;
         mesh_release_ns = $realtime;

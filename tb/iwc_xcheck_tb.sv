@@ -12,6 +12,9 @@ module iwc_xcheck_tb;
   localparam int  CLAIM_POOL = 8;
   localparam int  FIRST_EDGE = 8;
   localparam int  MESH_RESET_CYCLES = 16;
+  localparam int  MESH_RESET_RING_CYCLES = 3;
+  localparam real MESH_RESET_NS = MESH_RESET_CYCLES * PERIOD_NS > MESH_RESET_RING_CYCLES * RING_PERIOD_NS ?
+                                  MESH_RESET_CYCLES * PERIOD_NS : MESH_RESET_RING_CYCLES * RING_PERIOD_NS;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  MID_RESET_CYCLE = 300;
   localparam bit [2:0] NODE_ID = 3'd5;
@@ -106,10 +109,10 @@ module iwc_xcheck_tb;
     fork
       begin
         if (status_reads) begin
-          #(PERIOD_NS * MESH_RESET_CYCLES);
+          #(MESH_RESET_NS);
           rst_n = 1'b1;
         end else begin
-          repeat (20) @(posedge clk);
+          repeat (int'($ceil(MESH_RESET_NS / PERIOD_NS)) + 4) @(posedge clk);
           #(PERIOD_NS / 2.0) rst_n = 1'b1;
         end
       end
@@ -127,7 +130,7 @@ module iwc_xcheck_tb;
       wait (cycle == MID_RESET_CYCLE);
       #(PERIOD_NS * 0.3);
       rst_n = 1'b0;
-      #(PERIOD_NS * MESH_RESET_CYCLES);
+      #(MESH_RESET_NS);
       rst_n = 1'b1;
     end
   end
