@@ -102,17 +102,18 @@ xcheck-reset: dft-cells $(XCHECK_RESET_NETLIST)
 	@set -o pipefail; $(XCHECK) --name reset $(XCHECK_RESET_SIM) --out $(DFT_DIR)/xcheck/reset \
 	    $(XCHECK_RESET_SOURCES) $(XCHECK_RESET_NETLIST) +status_reads | tee $(DFT_DIR)/xcheck/reset.log
 
-# The bad input takes the ring's reset off the status echo, and both the status and the run
-# must fail.
-XCHECK_ECHO_CASE = $(DFT_DIR)/cases/xcheck_status_echo
+# The bad input takes the sender's reset off the crossings' toggle, and both the status and the
+# run must fail. In this bench's clock phases a missing reset of the status echo is no longer
+# such an input, since the echo settles through its synchronizer before a minimum mesh reset ends.
+XCHECK_TOGGLE_CASE = $(DFT_DIR)/cases/xcheck_status_toggle
 
 xcheck-reset-case: dft-cells
-	@bash $(CASES)/xcheck_status_echo/make_case.sh rtl/iwc_crossing.v $(XCHECK_ECHO_CASE)/rtl/iwc_crossing.v
-	@$(MAKE) --no-print-directory iwc-synth BUILD=$(XCHECK_ECHO_CASE) iwc_MACRO_SLOW_LIBS= iwc_MACRO_LEFS= \
-	    RTL_FILES="$(filter-out rtl/iwc_crossing.v,$(XCHECK_RTL)) $(XCHECK_ECHO_CASE)/rtl/iwc_crossing.v"
-	$(call expect_failure,xcheck_status_echo,\
-	    $(XCHECK) --name reset $(XCHECK_RESET_SIM) --out $(XCHECK_ECHO_CASE)/run \
-	        $(XCHECK_RESET_SOURCES) $(XCHECK_ECHO_CASE)/iwc/synth.v +status_reads,\
+	@bash $(CASES)/xcheck_status_toggle/make_case.sh rtl/iwc_crossing.v $(XCHECK_TOGGLE_CASE)/rtl/iwc_crossing.v
+	@$(MAKE) --no-print-directory iwc-synth BUILD=$(XCHECK_TOGGLE_CASE) iwc_MACRO_SLOW_LIBS= iwc_MACRO_LEFS= \
+	    RTL_FILES="$(filter-out rtl/iwc_crossing.v,$(XCHECK_RTL)) $(XCHECK_TOGGLE_CASE)/rtl/iwc_crossing.v"
+	$(call expect_failure,xcheck_status_toggle,\
+	    $(XCHECK) --name reset $(XCHECK_RESET_SIM) --out $(XCHECK_TOGGLE_CASE)/run \
+	        $(XCHECK_RESET_SOURCES) $(XCHECK_TOGGLE_CASE)/iwc/synth.v +status_reads,\
 	    unknown/ring_out_data xcheck/reset)
 
 .PHONY: xcheck-reset xcheck-reset-case
