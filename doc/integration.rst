@@ -40,7 +40,7 @@ Resets
 
 A mesh reset of this block alone must be signalled to its link partners by the chip's reset control, because they are shared with other stacks. The sequence is as follows.
 
-1. The reset control asserts ``rst_n`` for at least 16 ``clk`` cycles and tells the root complex, the home agent and the LLC that this block is in reset.
+1. The reset control asserts ``rst_n`` for at least 16 ``clk`` cycles or 3 ``ring_clk`` cycles, whichever is longer, and tells the root complex, the home agent and the LLC that this block is in reset.
 2. The root complex drops its posted credits for the block. The home agent treats the block as holding no line, drops the recalls it has outstanding to the block and restores its 4 recall credits. The LLC drains its buffers for this link.
 3. ``rst_n`` is released. No partner sends a credit, grant or recall to the block before the first counting edge.
 4. The home agent returns its 8 claim credits only once every grant for a claim sent before the reset has been delivered. The LLC returns its 16 credits only with its buffers for this link empty.
