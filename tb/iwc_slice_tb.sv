@@ -232,6 +232,8 @@ module iwc_slice_tb;
   // HOME AGENT
   int     ha_latency_low;
   int     ha_latency_high;
+  int     ha_credit_low;
+  int     ha_credit_high;
   bit     owned [logic [39:0]];
   bit     claim_open [8];
   logic [39:0] claim_line_of [8];
@@ -247,6 +249,9 @@ module iwc_slice_tb;
 
   // RECALL REQUESTS FROM THE TEST
   logic [39:0] recall_queue [$];
+
+  // CLAIM LOG
+  logic [39:0] claim_lines [$];
 
   // MAIN LOOP
   always @(posedge clk) begin
@@ -426,6 +431,7 @@ module iwc_slice_tb;
       end
       // Home agent: claims, grants, credits
       if (clm_valid) begin
+        claim_lines.push_back(clm_line);
         if (claim_open[clm_entry]) begin
           fail($sformatf("claim on entry %0d that is already open", clm_entry));
         end
@@ -448,7 +454,7 @@ module iwc_slice_tb;
         claim_open[clm_entry]    = 1'b1;
         claim_line_of[clm_entry] = clm_line;
         grant_at[clm_entry]      = longint'(cycle) + rand_range(ha_latency_low, ha_latency_high);
-        credit_at.push_back(longint'(cycle) + rand_range(1, 6));
+        credit_at.push_back(longint'(cycle) + rand_range(ha_credit_low, ha_credit_high));
       end
       gnt_valid <= 1'b0;
       for (int e = 0; e < 8; e++) begin
@@ -779,6 +785,83 @@ module iwc_slice_tb;
     end
   endtask
 
+  // Misses to new lines of one set, one after another, must each take a way that the burst has
+  // not used, and the same lines then hit once they have been pushed. A walk that misses the
+  // allocation of the pair before picks a way freed by an earlier write of the burst.
+  task automatic rewrite_burst(int count, int set, int upper);
+    logic [39:0] lines [8];
+    int          first_claims [8];
+    int          second_claims [8];
+    int          claims_before;
+    string       unclaimed;
+    string       missed;
+    for (int i = 0; i < count; i++) begin
+      lines[i]         = make_line(upper + i, set);
+      first_claims[i]  = 0;
+      second_claims[i] = 0;
+    end
+
+    // first pass
+    claims_before = claim_lines.size();
+    for (int i = 0; i < count; i++) begin
+      add_write(lines[i], rand_data(), '1, 2'd0, 0);
+    end
+    drain("rewrite first pass");
+    for (int c = claims_before; c < claim_lines.size(); c++) begin
+      for (int i = 0; i < count; i++) begin
+        first_claims[i] += int'(claim_lines[c] == lines[i]);
+      end
+    end
+
+    // second pass
+    claims_before = claim_lines.size();
+    for (int i = 0; i < count; i++) begin
+      add_write(lines[i], rand_data(), '1, 2'd0, 0);
+    end
+    drain("rewrite second pass");
+    for (int c = claims_before; c < claim_lines.size(); c++) begin
+      for (int i = 0; i < count; i++) begin
+        second_claims[i] += int'(claim_lines[c] == lines[i]);
+      end
+    end
+
+    $display("burst of %0d in set %0d, grants after %0d: claims of each line in the two passes", count, set,
+             ha_latency_low);
+    unclaimed = "";
+    missed    = "";
+    for (int i = 0; i < count; i++) begin
+      $display("  line %0d %h: %0d %0d", i, lines[i], first_claims[i], second_claims[i]);
+      if (first_claims[i] != 1) begin
+        unclaimed = $sformatf("%s %0d", unclaimed, i);
+      end
+      if (second_claims[i] != 0) begin
+        missed = $sformatf("%s %0d", missed, i);
+      end
+    end
+    if (unclaimed != "") begin
+      fail($sformatf("burst of %0d in set %0d: lines%s did not send one claim in the first pass", count, set,
+                     unclaimed));
+    end
+    if (missed != "") begin
+      fail($sformatf("burst of %0d in set %0d: lines%s missed on their rewrite", count, set, missed));
+    end
+  endtask
+
+  // Whether a freed way comes back inside the burst depends on when its push leaves. Grants
+  // come five edges after the claim in the first round and after other delays in the rest.
+  task automatic test_rewrite();
+    int latencies [6];
+    latencies      = '{5, 0, 1, 3, 4, 6};
+    ha_credit_low  = 1;
+    ha_credit_high = 1;
+    foreach (latencies[l]) begin
+      ha_latency_low  = latencies[l];
+      ha_latency_high = latencies[l];
+      rewrite_burst(7, 2 * l, 1000 + 16 * l);
+      rewrite_burst(8, 2 * l + 1, 1008 + 16 * l);
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -792,6 +875,8 @@ module iwc_slice_tb;
     cfg_inject      = 1'b0;
     ha_latency_low  = 4;
     ha_latency_high = 12;
+    ha_credit_low   = 1;
+    ha_credit_high  = 6;
     reset_all();
     case (test)
       "hits":     test_hits();
@@ -803,6 +888,7 @@ module iwc_slice_tb;
       "random":   test_random();
       "narrow":   test_narrow();
       "setorder": test_set_order();
+      "rewrite":  test_rewrite();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge clk);
