@@ -2543,6 +2543,59 @@ module iwc_tb;
     end
   endtask
 
+  // REWRITE OF A BURST
+
+  // Full-line misses of one stream to new lines of one slice and set, sent one a cycle, must each take
+  // a way that the burst has not used. Once every write has been pushed, the same lines hit.
+  task automatic rewrite_burst(bit [39:0] base, int count);
+    bit [39:0] lines[8];
+    longint since;
+    string missed;
+    for (int i = 0; i < count; i++)
+      lines[i] = set_neighbour(base, i);
+    if (rc_credits < count)
+      model.fail($sformatf("burst of %0d starts with %0d posted credits, so it cannot go one a cycle", count,
+                           rc_credits));
+    since = cycle;
+    for (int i = 0; i < count; i++)
+      send_full(0, lines[i]);
+    drain("rewrite first pass");
+    for (int i = 0; i < count; i++)
+      if (!claimed_since(lines[i], since))
+        model.fail($sformatf("burst of %0d: line %0d %h sent no claim in the first pass", count, i, lines[i]));
+    since = cycle;
+    for (int i = 0; i < count; i++)
+      send_full(0, lines[i]);
+    drain("rewrite second pass");
+    missed = "";
+    $display("burst of %0d in slice %0d set %0d, grant delay %0d: claims on the rewrite", count, slice_of(base),
+             set_of(base), ha_grant_min);
+    for (int i = 0; i < count; i++) begin
+      $display("  line %0d %h: %s", i, lines[i], claimed_since(lines[i], since) ? "claimed" : "hit");
+      if (claimed_since(lines[i], since))
+        missed = $sformatf("%s %0d", missed, i);
+    end
+    if (missed != "")
+      model.fail($sformatf("burst of %0d in slice %0d set %0d: lines%s claimed again on their rewrite", count,
+                           slice_of(base), set_of(base), missed));
+  endtask
+
+  // A grant delay of 0 puts cl_gnt_valid in the cycle after the claim. Whether a freed way comes back
+  // inside the burst depends on when its push leaves, so a few longer delays follow.
+  task automatic test_rewrite();
+    bit [39:0] base;
+    ha_credit_delay = 0;
+    llc_delay_min = 0;
+    llc_delay_max = 0;
+    for (int latency = 0; latency < 4; latency++) begin
+      base = random_line() & ~40'h7ff;
+      ha_grant_min = latency;
+      ha_grant_max = latency;
+      rewrite_burst(slice_line(base, random.range(0, 7), random.range(0, 31)), 7);
+      rewrite_burst(slice_line(base ^ 40'h100000, random.range(0, 7), random.range(0, 31)), 8);
+    end
+  endtask
+
   // MAIN
 
   initial begin
@@ -2579,6 +2632,7 @@ module iwc_tb;
       "reset": test_reset();
       "crossing": test_crossing();
       "slices": test_slices();
+      "rewrite": test_rewrite();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     drain("end of test");
