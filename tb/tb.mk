@@ -13,7 +13,7 @@ SIM_FLAGS   ?=
 
 # RUNS
 
-TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices
+TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices rewrite
 
 TB_RUN_workload := +test=workload
 TB_RUN_slice    := +test=slice
@@ -27,13 +27,14 @@ TB_RUN_reset    := +test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7
 TB_RUN_crossing := +test=crossing +seed=8
 TB_RUN_mixed    := +test=random +seed=9
 TB_RUN_slices   := +test=slices +seed=10
+TB_RUN_rewrite  := +test=rewrite +seed=11
 
 # SLICE BENCH
 # The slice's own directed bench runs beside the top's.
 SLICE_TB_TOP     := iwc_slice_tb
 SLICE_TB_SOURCES := tb/iwc_slice_tb.sv
 SLICE_TB_RTL      = $(foreach file,$(TB_RTL),$(if $(filter iwc_slice% iwc_sram% iwc_clock_gate.v,$(notdir $(file))),$(file)))
-SLICE_TB_RUNS    := hits miss sameline recall withdraw parity random narrow setorder
+SLICE_TB_RUNS    := hits miss sameline recall withdraw parity random narrow setorder rewrite
 
 SLICE_TB_RUN_hits     := +test=hits +seed=1
 SLICE_TB_RUN_miss     := +test=miss +seed=2
@@ -44,6 +45,7 @@ SLICE_TB_RUN_parity   := +test=parity +seed=6
 SLICE_TB_RUN_random   := +test=random +seed=7
 SLICE_TB_RUN_narrow   := +test=narrow +seed=8
 SLICE_TB_RUN_setorder := +test=setorder +seed=9
+SLICE_TB_RUN_rewrite  := +test=rewrite +seed=10
 
 # CROSSING TIMING
 # The ring node alone at the functional clocks in the four-state simulator, with resets swept
