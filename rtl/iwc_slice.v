@@ -129,6 +129,7 @@ module iwc_slice #(
   wire [3:0]   cl_grant_index;
   wire [7:0]   cl_free_sel;
   wire [3:0]   cl_slot_ok;
+  wire [3:0]   cl_slot_next;
   wire [3:0]   cl_send_index;
 
   wire [11:0]  cn_valid;
@@ -410,7 +411,7 @@ module iwc_slice #(
     .park_tag          (s2_tag),
     .park_full         (s2_full),
     .clean_valid       (cn_valid),
-    .slot_ok           (cl_slot_ok),
+    .slot_ok           (cl_slot_next),
     .event_valid       (event_valid),
     .event_all         (event_all),
     .event_set         (event_set)
@@ -472,6 +473,7 @@ module iwc_slice #(
     .rst_n          (rst_n_q),
     .claim_limit    (claim_limit_q),
     .slot_ok        (cl_slot_ok),
+    .slot_next      (cl_slot_next),
     .free_sel       (cl_free_sel),
     .alloc          (claim_alloc),
     .alloc_sel      (s2_claim_sel),

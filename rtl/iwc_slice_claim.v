@@ -5,6 +5,7 @@ module iwc_slice_claim (
 
   input  wire [15:0] claim_limit,
   output wire [3:0]  slot_ok,
+  output wire [3:0]  slot_next,        // slot_ok once this cycle's grant has landed
   output wire [7:0]  free_sel,
 
   input  wire        alloc,
@@ -66,6 +67,13 @@ module iwc_slice_claim (
       end
 
       assign slot_ok[c] = ~(&valid) & (open_count < claim_limit[4*c +: 4]);
+
+      // A parked write waits on slot_next, so that a slot freed by the grant in S2 is seen
+      // by the next S1 together with the new writes
+      wire       released = grant_done && released_class == c;
+      wire [3:0] count_after = open_count - {3'd0, released};
+
+      assign slot_next[c] = (~(&valid) | grant_done) & (count_after < claim_limit[4*c +: 4]);
     end
   endgenerate
 

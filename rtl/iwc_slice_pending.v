@@ -41,7 +41,7 @@ module iwc_slice_pending #(
   input  wire                        park_full,
 
   input  wire [11:0]                 clean_valid,
-  input  wire [3:0]                  slot_ok,
+  input  wire [3:0]                  slot_ok,        // as after this cycle's grant
   input  wire                        event_valid,
   input  wire                        event_all,
   input  wire [4:0]                  event_set
@@ -110,7 +110,7 @@ module iwc_slice_pending #(
       assign cls = word[617:616];
 
       for (k = 0; k < N; k = k + 1) begin : g_other
-        assign same_set_older[k] = valid[k] & older_q[k] & (set_all[5*k +: 5] == set_all[5*j +: 5]);
+        assign same_set_older[k] = valid[k] & ~done_sel[k] & older_q[k] & (set_all[5*k +: 5] == set_all[5*j +: 5]);
       end
 
       assign woken      = event_valid & (event_all | (event_set == set_all[5*j +: 5]));

@@ -862,6 +862,57 @@ module iwc_slice_tb;
     end
   endtask
 
+  // A write parked for the claim slot of its class replays ahead of a new write once the grant
+  // frees the slot. The new write is sent at a range of times around that grant.
+  task automatic test_slot_order();
+    logic [39:0] held;
+    logic [39:0] parked;
+    logic [39:0] later;
+    int          claims_before;
+    int          parked_claim;
+    int          later_claim;
+    longint      claimed_at;
+    cfg_claim_limit = 16'h8881;
+    ha_credit_low   = 1;
+    ha_credit_high  = 1;
+    for (int delay = 0; delay < 24; delay++) begin
+      held   = make_line(3000 + 8 * delay, 1);
+      parked = make_line(3001 + 8 * delay, 2);
+      later  = make_line(3002 + 8 * delay, 3);
+      claims_before = claim_lines.size();
+      ha_latency_low  = 30;
+      ha_latency_high = 30;
+      add_write(held, rand_data(), '1, 2'd0, 0);
+      while (claim_lines.size() == claims_before) begin
+        @(posedge clk);
+      end
+      claimed_at      = longint'(cycle);
+      ha_latency_low  = 3;
+      ha_latency_high = 3;
+      repeat (4) @(posedge clk);
+      add_write(parked, rand_data(), '1, 2'd0, 1);
+      while (longint'(cycle) < claimed_at + 14 + delay) begin
+        @(posedge clk);
+      end
+      add_write(later, rand_data(), '1, 2'd0, 2);
+      drain("slot order");
+      parked_claim = -1;
+      later_claim  = -1;
+      for (int c = claims_before; c < claim_lines.size(); c++) begin
+        if (claim_lines[c] == parked) begin
+          parked_claim = c;
+        end
+        if (claim_lines[c] == later) begin
+          later_claim = c;
+        end
+      end
+      if (later_claim < parked_claim) begin
+        fail($sformatf("new write to %h sent %0d cycles after the first claim took the claim slot ahead of %h",
+                       later, 14 + delay, parked));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -889,6 +940,7 @@ module iwc_slice_tb;
       "narrow":   test_narrow();
       "setorder": test_set_order();
       "rewrite":  test_rewrite();
+      "slotorder": test_slot_order();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge clk);
