@@ -16,9 +16,18 @@ global_route -guide_file $flow::out/route.guide -congestion_report_file $flow::o
 # -0.193 ns over ten rounds, each crowded into a few cells). Setup repaired on the global
 # routes, with 20 ps in hand, took run 24's clock stage to -0.051 ns (TNS -0.37 ns) by global
 # routes, with 5,600 more cells and no gcell edge short of tracks (runs, Top routing, run 25).
+#
+# Hold is taken out of the repair's view while it runs. The repair keeps nothing that costs
+# hold slack, and on run 27's tree it tried to buy back the hold of its upsized paths with
+# 3,300 hold buffers, reached -0.62 ns and was taken back whole (-0.200 ns by global routes
+# both before and after). Hold is repaired on the extracted wires by the closing round.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_false_path -hold -from [all_clocks] -to [all_clocks]
 repair_timing -setup -setup_margin 20
+unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 
