@@ -252,6 +252,7 @@ module iwc_slice_tb;
 
   // CLAIM LOG
   logic [39:0] claim_lines [$];
+  longint      claim_cycles [$];
 
   // MAIN LOOP
   always @(posedge clk) begin
@@ -432,6 +433,7 @@ module iwc_slice_tb;
       // Home agent: claims, grants, credits
       if (clm_valid) begin
         claim_lines.push_back(clm_line);
+        claim_cycles.push_back(longint'(cycle));
         if (claim_open[clm_entry]) begin
           fail($sformatf("claim on entry %0d that is already open", clm_entry));
         end
@@ -913,6 +915,93 @@ module iwc_slice_tb;
     end
   endtask
 
+  // A write parked only behind an older parked write of its set replays ahead of a new write
+  // once the older one finishes. The older write waits on the claim slot of class 0, and the
+  // new write, of another set, is sent at a range of times around the older write's replay.
+  // A new write taken before that replay goes ahead of both, so only a claim that falls
+  // between those of the two parked writes is a fault.
+  task automatic test_set_ready();
+    logic [39:0] held;
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] later;
+    int          claims_before;
+    int          first_claim;
+    int          second_claim;
+    int          later_claim;
+    longint      claimed_at;
+    longint      sent_at;
+    int          ahead;
+    int          behind;
+    cfg_claim_limit = 16'h8881;
+    ahead           = 0;
+    behind          = 0;
+    ha_credit_low   = 1;
+    ha_credit_high  = 1;
+    for (int delay = 0; delay < 32; delay++) begin
+      held   = make_line(4000 + 8 * delay, 1);
+      first  = make_line(4001 + 8 * delay, 4);
+      second = make_line(4002 + 8 * delay, 4);
+      later  = make_line(4003 + 8 * delay, 6);
+      claims_before = claim_lines.size();
+
+      // the held claim fills the slot of class 0
+      ha_latency_low  = 30;
+      ha_latency_high = 30;
+      add_write(held, rand_data(), '1, 2'd0, 0);
+      while (claim_lines.size() == claims_before) begin
+        @(posedge clk);
+      end
+      claimed_at      = longint'(cycle);
+      ha_latency_low  = 3;
+      ha_latency_high = 3;
+
+      // both writes of set 4 park, the second only for the first
+      repeat (4) @(posedge clk);
+      add_write(first, rand_data(), '1, 2'd0, 1);
+      repeat (6) @(posedge clk);
+      add_write(second, rand_data(), '1, 2'd1, 2);
+
+      while (longint'(cycle) < claimed_at + 20 + delay) begin
+        @(posedge clk);
+      end
+      sent_at = longint'(cycle);
+      add_write(later, rand_data(), '1, 2'd1, 3);
+      drain("set ready");
+
+      first_claim  = -1;
+      second_claim = -1;
+      later_claim  = -1;
+      for (int c = claims_before; c < claim_lines.size(); c++) begin
+        if (claim_lines[c] == first) begin
+          first_claim = c;
+        end
+        if (claim_lines[c] == second) begin
+          second_claim = c;
+        end
+        if (claim_lines[c] == later) begin
+          later_claim = c;
+        end
+      end
+      if (first_claim < 0 || second_claim < 0 || later_claim < 0) begin
+        fail($sformatf("set ready, offset %0d: claims of the three writes not all seen (%0d %0d %0d)",
+                       20 + delay, first_claim, second_claim, later_claim));
+      end else if (later_claim < first_claim) begin
+        ahead++;
+      end else if (later_claim > second_claim) begin
+        behind++;
+      end else begin
+        fail($sformatf("new write to %h sent %0d cycles after the held claim went between %h and %h",
+                       later, 20 + delay, first, second));
+        $display("  claims after the held one: %h at +%0d, %h at +%0d, %h at +%0d, new write sent at +%0d",
+                 first, claim_cycles[first_claim] - claimed_at, later, claim_cycles[later_claim] - claimed_at,
+                 second, claim_cycles[second_claim] - claimed_at, sent_at - claimed_at);
+      end
+    end
+    $display("set ready: the new write claimed ahead of both parked writes at %0d offsets, behind both at %0d",
+             ahead, behind);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -941,6 +1030,7 @@ module iwc_slice_tb;
       "setorder": test_set_order();
       "rewrite":  test_rewrite();
       "slotorder": test_slot_order();
+      "setready":  test_set_ready();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge clk);

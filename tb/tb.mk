@@ -34,7 +34,7 @@ TB_RUN_rewrite  := +test=rewrite +seed=11
 SLICE_TB_TOP     := iwc_slice_tb
 SLICE_TB_SOURCES := tb/iwc_slice_tb.sv
 SLICE_TB_RTL      = $(foreach file,$(TB_RTL),$(if $(filter iwc_slice% iwc_sram% iwc_clock_gate.v,$(notdir $(file))),$(file)))
-SLICE_TB_RUNS    := hits miss sameline recall withdraw parity random narrow setorder rewrite slotorder
+SLICE_TB_RUNS    := hits miss sameline recall withdraw parity random narrow setorder rewrite slotorder setready
 
 SLICE_TB_RUN_hits     := +test=hits +seed=1
 SLICE_TB_RUN_miss     := +test=miss +seed=2
@@ -47,6 +47,7 @@ SLICE_TB_RUN_narrow   := +test=narrow +seed=8
 SLICE_TB_RUN_setorder := +test=setorder +seed=9
 SLICE_TB_RUN_rewrite  := +test=rewrite +seed=10
 SLICE_TB_RUN_slotorder := +test=slotorder +seed=11
+SLICE_TB_RUN_setready  := +test=setready +seed=12
 
 # CROSSING TIMING
 # The ring node alone at the functional clocks in the four-state simulator, with resets swept
