@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow closing hold.tcl]
 
 namespace eval rev120 {}
 
@@ -65,52 +66,4 @@ proc rev120::touched_cells {before after} {
         if {![dict exists $after $name]} { lappend entries [list $name removed [lindex $state 0]] }
     }
     lsort -index 0 $entries
-}
-
-# HOLD CELLS ON LATE PATHS
-# The base's hold cells were chosen at its own period. On a path that misses setup at the
-# revision's, each is resized to the delay cell or small buffer that gains the most setup at
-# its endpoint while every path through it keeps the given hold slack at the fast corner.
-# Setup repair itself never gives back hold slack that the base holds.
-proc rev120::worst_hold_through {inst} {
-    set paths [find_timing_paths -through [get_pins [get_full_name $inst]/Y] -path_delay min -corner fast]
-    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}
-}
-
-proc rev120::endpoint_setup {pin} {
-    set paths [find_timing_paths -to $pin -path_delay max -corner slow]
-    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}
-}
-
-proc rev120::trim_hold_cells {hold_floor} {
-    set delay_cells {}
-    foreach size {1 2 3 4} { foreach vt {R L SL} { lappend delay_cells HB${size}xp67_ASAP7_75t_$vt } }
-    foreach vt {R L SL} { lappend delay_cells BUFx2_ASAP7_75t_$vt }
-    set resized 0
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        set end [get_property $path endpoint]
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [get_cells -of $pin]
-            set master [get_property $inst ref_name]
-            if {![string match HB*xp67_* $master] && ![string match hold* [get_full_name $inst]]} continue
-            set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-            if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
-            set best $master
-            set best_setup [rev120::endpoint_setup $end]
-            foreach candidate $delay_cells {
-                if {$candidate eq $master} continue
-                replace_cell $inst $candidate
-                set setup [rev120::endpoint_setup $end]
-                if {$setup > $best_setup + 0.5 && [rev120::worst_hold_through $inst] >= $hold_floor} {
-                    set best $candidate
-                    set best_setup $setup
-                }
-            }
-            replace_cell $inst $best
-            if {$best ne $master} { incr resized }
-        }
-    }
-    puts "ROUND: $resized hold cells on late paths resized"
 }

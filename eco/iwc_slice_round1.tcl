@@ -10,6 +10,6 @@ repair_timing -setup -setup_margin 5
 
 # The slice's write paths into the SRAMs and its input queue carry hold cells that repair
 # keeps (runs, 1.20 GHz revision). They are resized with 2 ps of hold left at each.
-rev120::trim_hold_cells 2.0
+closing::trim_hold_cells 0 2.0
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0 {*}$::eco_hold_options

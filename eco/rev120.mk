@@ -38,7 +38,7 @@ rev120_last = rev120_round$(lastword $(call rev120_rounds,$(1)))
 # A round runs again when the content of its inputs changes, not their dates.
 define rev120_round_rules
 $(BUILD)/$(1)/rev120_round$(2).sig: $(BUILD)/$(1)/$(call rev120_start,$(1),$(2)).odb eco/$(1)_round$(2).tcl \
-    eco/session.tcl eco/common.tcl $(FLOW_LIBRARY) $(ECO_HOOK) $($(1)_SDC) $($(1)_REV120_BLOCKS) FORCE
+    eco/session.tcl eco/common.tcl flow/closing/hold.tcl $(FLOW_LIBRARY) $(ECO_HOOK) $($(1)_SDC) $($(1)_REV120_BLOCKS) FORCE
 	$$(call signature,$$(filter-out FORCE,$$^),$(THREADS) $(REV120_PERIOD_PS) $(REV120_BUDGET_PCT) $($(1)_REV120_LAYERS))
 
 $(BUILD)/$(1)/rev120_round$(2).odb: $(BUILD)/$(1)/rev120_round$(2).sig

@@ -108,7 +108,7 @@ eco_round = $(or $($(1)_ECO_ROUND),$(ECO_ROUND))
 iwc_ECO_PATCH := flow/closing/top_patch.tcl
 iwc_slice_ECO_PATCH := flow/closing/patch.tcl
 # Scripts that the top's round and patches source.
-iwc_ECO_LIBRARY := flow/closing/slew.tcl
+iwc_ECO_LIBRARY := flow/closing/slew.tcl flow/closing/hold.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIBRARY) \
     $($(1)_SDC) $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $(if $(filter eco,$(2)),$(call eco_round,$(1)) $($(1)_ECO_PATCH) $($(1)_ECO_LIBRARY)) FORCE
