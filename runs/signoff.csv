@@ -43,25 +43,25 @@ iwc_eco,synth_cells,31987
 iwc_eco,timed_endpoints,77786
 iwc_eco,wire_length_um,2.55136e+06
 iwc_slice,bench_cold_rate_pct,56
-iwc_slice,bench_cycles,8302
+iwc_slice,bench_cycles,8299
 iwc_slice,bench_first_credit_ns,28.7
 iwc_slice,bench_owned_credit_cycles,6
-iwc_slice,bench_random_rate_pct,95.1
+iwc_slice,bench_random_rate_pct,94.9
 iwc_slice,bench_slice_rate_pct,50
 iwc_slice,bench_spread_rate_pct,100
 iwc_slice,bench_write_rate_pct,100
-iwc_slice,cell_area_um2,6229.47
+iwc_slice,cell_area_um2,6251.23
 iwc_slice,core_area_um2,20142.8
 iwc_slice,die_area_um2,20764.7
 iwc_slice,excepted_endpoints,0
 iwc_slice,exceptions,2
-iwc_slice,hold_slack_ns,0.012793
+iwc_slice,hold_slack_ns,0.01314
 iwc_slice,period_ns,0.8695
-iwc_slice,power_mw,66.2738
-iwc_slice,setup_slack_ns,0.031438
-iwc_slice,synth_cells,25055
+iwc_slice,power_mw,66.4444
+iwc_slice,setup_slack_ns,0.029112
+iwc_slice,synth_cells,25107
 iwc_slice,timed_endpoints,44276
-iwc_slice,wire_length_um,338888
+iwc_slice,wire_length_um,341094
 iwc_slice_eco,bench_cold_rate_pct,56
 iwc_slice_eco,bench_cycles,8302
 iwc_slice_eco,bench_first_credit_ns,28.7

@@ -190,6 +190,91 @@ Sign-off 16 (``signoff run signoff/iwc_slice.toml --record``, every check, the l
 
 Figures: setup +0.031 ns, hold +0.013 ns, port skew 0.0426 ns (limit 0.0435 ns), clock latency 0.261 ns, power 66.27 mW, drop 0.453% (3.17 mV, limit 0.6%), 29,635 cells placed and 35,890 after closing, die 20,765 um2 (goal at most 20,800 um2), mutants 93.3% and 95% in control logic. The port skew is within 1 ps of its limit.
 
+Sign-off 18: the mends of the victim walk and the replay order
+----------------------------------------------------------------
+
+The slice was built again from synthesis for three RTL mends: the victim walk takes the pseudo-LRU bits of a touch still being written (commit e692733), and a parked write sees the claim slot freed by a grant and the older write of its set finished in the S2 just before its S1 (commit 1dcbb7c). The flow is that of sign-off 17 with one addition to the last closing pass (commit 39fc5d4).
+
+The slice's timing view had stated a minimum period over the clock since sign-off 12 (874.7 ps against 869.5 ps), and the top's sign-off read it as a miss on all eight slice clock pins. The view's timer reads the write paths into the SRAMs a few ps short: the clock stage clocks each SRAM up to 80 ps ahead of its neighbours for the SRAM's 50 ps hold time, and the paths from ``u_ctrl.merge_q`` and ``u_data.s2_data`` into the parity SRAM's write data carry hold cells that setup repair keeps. The first build of the mends read -4.73 ps there (``u_ctrl.merge_q`` to ``u_parity_ram.u_ram/wd_in[5]``), with -1.13 and -0.74 ps on two data SRAMs' address.
+
+We tried the SRAM clock feed in the clock stage first, on that build's placement (scratch runs, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock buffer fed from
+     - worst internal path after closing
+   * - two levels above the nearest flop's leaf (as built)
+     - -4.73 ps, parity SRAM write data
+   * - one level, data and parity SRAMs
+     - -9.45 ps, parity SRAM write data (its hold slack fell to 0.8 ps, so more hold cells)
+   * - three levels, all SRAMs
+     - -13.40 ps, parity SRAM write data
+   * - three levels, data and parity SRAMs
+     - -5.11 ps, tag SRAM write enable from another tag SRAM
+
+Moving a whole tree level shifts an SRAM's clock by some 40 ps, which is more than either side can give. A weaker buffer at the SRAM's own clock pin moves it by 5 to 20 ps, and a clock buffer's delay grows about 1.4 times from the fast corner to the slow one, where a hold cell's grows about threefold. On the same database, with the other cells as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parity SRAM clock buffer
+     - setup into it
+     - hold into it
+     - setup out of it
+   * - BUFx12f (as built)
+     - -4.73 ps
+     - +10.01 ps
+     - +78.9 ps
+   * - BUFx10
+     - +6.89 ps
+     - +7.26 ps
+     - +69.8 ps
+   * - BUFx8
+     - +12.58 ps
+     - +4.02 ps
+     - +62.2 ps
+   * - BUFx4
+     - +32.49 ps
+     - -4.35 ps
+     - +43.3 ps
+
+The last closing pass now gives each SRAM that misses its 5 ps setup margin the clock buffer that leaves the most of the worst of those three slacks (commit 39fc5d4). On the build of commit 1dcbb7c it chose BUFx6f for the four data SRAMs and the parity SRAM and kept BUFx12f at the tag SRAMs. The view's worst internal path is then +3.99 ps (``g_tag[7]`` read data to ``g_tag[5]`` write enable) and its minimum period 866.75 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow of commit 39fc5d4, RTL of 1dcbb7c)
+     - cells
+     - setup WNS (flow, sign-off aim)
+   * - synthesis
+     - 25,107
+     - 
+   * - placement
+     - 29,707
+     - 0.000 ns
+   * - clock
+     - 34,241
+     - -0.094 ns
+   * - route (global routes)
+     - 35,238
+     - -0.099 ns
+   * - final (extracted)
+     - 35,238
+     - -0.086 ns
+   * - closing passes 1, 2 and 3
+     - 35,775, 35,873, 35,895
+     - -0.043, -0.016, -0.0072 ns
+
+The clock stage came out 90 ps worse than on the first build of the mends (-0.0066 ns), on the same SRAM paths, and the closing passes took it back. Sign-off 18 (``signoff run signoff/iwc_slice.toml --record``, every check, commit bb89612) gave SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PASS iwc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +0.0291 ns, hold +0.0131 ns, port skew 0.0374 ns (limit 0.0435 ns), clock latency 0.271 ns, power 66.44 mW, drop 0.453%, 29,707 cells placed and 35,895 after closing, mutants 28 of 30 and 19 of 20 in control logic (the same three survivors as below). The flow's own reading stays below sign-off's: -0.0072 ns on the input queue's ports under the sign-off aim (signoff/pending).
+
 Mutant survivors
 ----------------
 
