@@ -26,6 +26,15 @@ proc closing::cell_delay {path inst} {
     return 1e6
 }
 
+# A cell beside a port stays, so that no port meets logic without a buffer between.
+proc closing::at_port {db_inst} {
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
 proc closing::endpoint_setup {pin} {
     closing::path_slack [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
 }
@@ -37,6 +46,7 @@ proc closing::trim_hold_cells {setup_target hold_floor} {
     set block [ord::get_db_block]
     set removed 0
     set resized 0
+    set at_port [dict create]
     set ends {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
                       -slack_max $setup_target] {
@@ -56,11 +66,12 @@ proc closing::trim_hold_cells {setup_target hold_floor} {
             set db_inst [$block findInst [get_full_name $inst]]
             if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
             lappend cells $inst
+            dict set at_port [get_full_name $inst] [closing::at_port $db_inst]
         }
         foreach inst $cells {
             set hold_path [closing::fast_hold_path $inst]
             set spare [expr {[closing::path_slack $hold_path] - [closing::cell_delay $hold_path $inst]}]
-            if {$spare >= $hold_floor} {
+            if {$spare >= $hold_floor && ![dict get $at_port [get_full_name $inst]]} {
                 remove_buffers $inst
                 incr removed
                 continue

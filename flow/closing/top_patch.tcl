@@ -147,25 +147,30 @@ dict for {leaf values} $leaves {
 }
 puts "PATCH: $delayed clock delay buffers"
 
-# HOLD CELLS
-# The clock stage's hold repair padded the input paths of in_data with chains of up to ten
-# buffers (290 ps at the slow corner) that the routed tree no longer needs: run 27's top met
-# hold there by 61 ps at the fast corner and setup by 5 ps (runs, Top routing, run 27). The
-# hold cells of every path within 60 ps of setup give back what hold can spare above 8 ps.
-source [file join [file dirname [info script]] hold.tcl]
-closing::trim_hold_cells 60 8
-
 # TIMING
 if {$::eco_pass < $::env(ECO_PASSES)} {
     repair_timing -setup -sequence "size,vt_swap,buffer,unbuffer,swap" -setup_margin 5
 } else {
     repair_timing -setup -sequence "size,vt_swap" -setup_margin 5
 }
+repair_timing -hold -hold_margin 8
+
+# PORT HOLD AND HOLD CELLS
 # Flat timing counts the port budgets from the mean clock arrival of all the block's
 # registers, the slices' included, which run 27 put 41 ps later at the fast corner than the
 # top's own mean, so that scan_out[33] met hold at the top by 33 ps and missed it flat by
-# 8 ps. Hold at the mesh clock's outputs is repaired with that much more in hand.
+# 8 ps. The mesh clock's outputs that miss hold with 45 ps more asked are repaired with it.
+#
+# The clock stage's hold repair padded the input paths of in_data with chains of up to ten
+# buffers (290 ps at the slow corner) that the routed tree no longer needs: run 27's top met
+# hold there by 61 ps at the fast corner and setup by 5 ps (runs, Top routing, run 27). The
+# hold cells of every path within 60 ps of setup give back what hold can spare above 8 ps,
+# under the outputs' larger ask. This comes last: a net joined by taking a cell out has no
+# extracted wire until the next extraction, and hold repair read such nets as bare and
+# padded them again (run 28).
 set mesh_outputs [get_ports -filter "direction == output" {iw_* wu_* cl_* scan_out*}]
 set_output_delay {*}$::mesh -min -45.0 $mesh_outputs
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 0 -hold_missed_only
+source [file join [file dirname [info script]] hold.tcl]
+closing::trim_hold_cells 60 8
 set_output_delay {*}$::mesh -min 0.0 $mesh_outputs
