@@ -1,7 +1,7 @@
 IWC design review
 =================
 
-The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C6 are findings of the closure work on the routed design, and G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
+The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C8 are findings of the closure work on the routed design, E1 to E3 those of the 1.20 GHz revision, G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone, and F1 to F4 faults of the frozen RTL found at the block's ports after its freeze, with the audit of the slice pipeline that followed them. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
 
 Runs of the top-level testbench are named by their plusargs (``test=recall``), and runs of the slice's own directed bench are marked as such. The protocol models run under ``make model``. The status column gives the result of the last run of each check on the current RTL, and says where a check does not exist yet.
 
@@ -279,3 +279,27 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - Widths are in the grid script (M7 0.544 um, M8 1.6 um), the end pieces run to the stripe ends, and sign-off's grid check finds a piece whose net has no path.
      - grid stage check, sign-off's grid check
      - partly: a via on every piece is not checked
+   * - F1
+     - A burst of misses to one set: the pseudo-LRU touch of a decision is written one cycle after it, and the next operation's S1 walked the stored bits in that cycle. A way freed by an early write of the burst was chosen again ahead of ways never used, so seven new lines of one set, written one a cycle and then rewritten, claimed lines 0 and 2 again (lines 0 to 4 of eight).
+     - serious
+     - The walk takes the bits that the pending touch writes when it is to the same set (commit e692733).
+     - ``test=rewrite``, slice bench ``test=rewrite``
+     - both pass; both fail with the old walk (6 of 8 and 11 of 12 bursts)
+   * - F2
+     - A mesh reset of 16 ``clk`` cycles that starts just after a status toggle reached the ring's first synchronizer flop: the mesh side leaves reset before the ring has echoed that toggle, starts a new transfer and loads ``hold`` 19 ps before a ring edge that takes it, so the ring's status copy can be torn. A reset could also drop ``filled`` on the ring edge of a take.
+     - serious
+     - The mesh reset lasts at least 3 ``ring_clk`` cycles as well as 16 ``clk`` cycles, so it outlasts the status handshake, and the status crossing takes on the synchronized toggle alone (commit e692733, IWC interface note, Resets). The benches reset the mesh for the stated minimum.
+     - ``make crossing-timing`` (timed, both clocks, resets swept in 10 ps steps), ``test=reset``, ``test=crossing``, four-state checks after minimum-length resets
+     - passes: every take at least 20 ns after its word changed; 16-cycle resets fail it, as a planted case checks
+   * - F3
+     - A write parked for its class's claim slot: the replay request is set in S2 from the state before S2's own updates, so the slot freed by a grant in S2 was not seen at the next S1, and a new write of the class took it ahead of the parked write, again and again under a stream of new misses.
+     - serious
+     - The claim table gives its slot check as after the cycle's grant, and parked writes wait on that (commit 1dcbb7c).
+     - slice bench ``test=slotorder``
+     - passes; fails on 3 of 24 send times with the old check
+   * - F4
+     - A younger write parked behind an older write of its set: the older one finishing in S2 still blocked it at the next S1, and a new write of another set took that S1.
+     - minor
+     - The set order leaves out an entry that S2 is finishing (commit 1dcbb7c).
+     - slice bench ``test=setready``
+     - passes; fails on 5 of 32 send times with the old order
