@@ -63,23 +63,23 @@ iwc_slice,synth_cells,25107
 iwc_slice,timed_endpoints,44276
 iwc_slice,wire_length_um,341094
 iwc_slice_eco,bench_cold_rate_pct,56
-iwc_slice_eco,bench_cycles,8302
+iwc_slice_eco,bench_cycles,8299
 iwc_slice_eco,bench_first_credit_ns,28.7
 iwc_slice_eco,bench_owned_credit_cycles,6
-iwc_slice_eco,bench_random_rate_pct,95.1
+iwc_slice_eco,bench_random_rate_pct,94.9
 iwc_slice_eco,bench_slice_rate_pct,50
 iwc_slice_eco,bench_spread_rate_pct,100
 iwc_slice_eco,bench_write_rate_pct,100
-iwc_slice_eco,cell_area_um2,6239.13
+iwc_slice_eco,cell_area_um2,6244.75
 iwc_slice_eco,core_area_um2,20142.8
 iwc_slice_eco,die_area_um2,20764.7
-iwc_slice_eco,eco_cells_pct,2.85316
+iwc_slice_eco,eco_cells_pct,3.18429
 iwc_slice_eco,excepted_endpoints,0
 iwc_slice_eco,exceptions,2
-iwc_slice_eco,hold_slack_ns,0.011286
+iwc_slice_eco,hold_slack_ns,0.009943
 iwc_slice_eco,period_ns,0.8333
-iwc_slice_eco,power_mw,68.353
-iwc_slice_eco,setup_slack_ns,0.026063
-iwc_slice_eco,synth_cells,25055
+iwc_slice_eco,power_mw,68.5033
+iwc_slice_eco,setup_slack_ns,0.018685
+iwc_slice_eco,synth_cells,25107
 iwc_slice_eco,timed_endpoints,44276
-iwc_slice_eco,wire_length_um,339219
+iwc_slice_eco,wire_length_um,341202
