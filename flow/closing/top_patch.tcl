@@ -164,13 +164,14 @@ repair_timing -hold -hold_margin 8
 # The clock stage's hold repair padded the input paths of in_data with chains of up to ten
 # buffers (290 ps at the slow corner) that the routed tree no longer needs: run 27's top met
 # hold there by 61 ps at the fast corner and setup by 5 ps (runs, Top routing, run 27). The
-# hold cells of every path within 60 ps of setup give back what hold can spare above 8 ps,
-# under the outputs' larger ask. This comes last: a net joined by taking a cell out has no
+# hold cells of every path within 100 ps of setup give back what hold can spare above 8 ps,
+# under the outputs' larger ask; flat timing reads the inputs 77 ps later than the top does,
+# and a target of 60 ps left 50 of them 7 ps short there (run 29). This comes last: a net joined by taking a cell out has no
 # extracted wire until the next extraction, and hold repair read such nets as bare and
 # padded them again (run 28).
 set mesh_outputs [get_ports -filter "direction == output" {iw_* wu_* cl_* scan_out*}]
 set_output_delay {*}$::mesh -min -45.0 $mesh_outputs
 repair_timing -hold -hold_margin 0 -hold_missed_only
 source [file join [file dirname [info script]] hold.tcl]
-closing::trim_hold_cells 60 8
+closing::trim_hold_cells 100 8
 set_output_delay {*}$::mesh -min 0.0 $mesh_outputs
