@@ -153,6 +153,45 @@ if {$::eco_pass < $::env(ECO_PASSES)} {
 } else {
     repair_timing -setup -sequence "size,vt_swap" -setup_margin 5
 }
+
+# LATE CAPTURE LEAVES
+# Some capture registers meet setup by a few ps at the end of a path that sizing cannot
+# shorten: run 30's u_commit.ready[1] read +2.5 ps in the flow and -2.1 ps at sign-off, at the
+# end of 16 BUFx12f repeaters from slice 3's rdy_tag, and no resize on it gained anything.
+# In the first patch, each clock leaf whose registers capture within 10 ps of setup, while
+# the paths that they launch keep 40 ps, gets one delay buffer at its input; hold repair
+# follows.
+if {$::eco_pass < $::env(ECO_PASSES)} {
+    set late_leaves [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+        set pin [get_property $path endpoint]
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set inst [$block findInst [get_full_name [get_cells -of $pin]]]
+        if {$inst eq "NULL" || ![is_flop $inst]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} { dict set late_leaves [[$iterm getInst] getName] $clock_net }
+        }
+    }
+    set skewed 0
+    dict for {leaf clock_net} $late_leaves {
+        set launch 1e6
+        foreach iterm [$clock_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set path [lindex [find_timing_paths -from [get_cells [[$iterm getInst] getName]] -path_delay max -corner slow] 0]
+            if {$path ne ""} { set launch [expr {min($launch, [get_property $path slack])}] }
+        }
+        if {$launch < 40} continue
+        set inst [$block findInst $leaf]
+        set input ""
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getMTerm] } }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $leaf/[$input getName]] \
+            -buffer_name capture_clock_delay -net_name capture_clock_delay
+        incr skewed
+        puts "PATCH: clock leaf $leaf delayed, its registers launch with [format %.1f $launch] ps in hand"
+    }
+    puts "PATCH: $skewed late capture leaves delayed"
+}
 repair_timing -hold -hold_margin 8
 
 # PORT HOLD AND HOLD CELLS
