@@ -224,3 +224,39 @@ Top revision sign-off 1 is ``signoff run signoff/iwc_eco.toml --record`` at comm
     SIGNOFF OPEN iwc_eco (not signed off): 29 passed; open: levels
 
 Sign-off counts the round's cells as 950 added, 138 moved and 438 resized (2.13% of the base's), where the project's own count of distinct cells is 1,432 (2.00%). The slices' revision view states no minimum period over 0.8333 ns, since the slice's rounds repaired its internal paths on the flow's timer. ``make handoff`` wrote the hand-off views of both revisions and both levels from these databases (build/handoff/base and build/handoff/rev120).
+
+The revision on the mended base
+-------------------------------
+
+The base was built again for the RTL mends: the slice of slice sign-off 18 (35,895 cells) and the top of top run 30. The slice's first round on it, as it stood (commit 1dcbb7c's rounds), touched 270 cells and stopped at -0.0289 ns with 581 endpoints failing at 0.8333 ns in the flow; rounds 2 and 3 touched 7 and 0. The worst paths were the write data of the data and parity SRAMs and the input queue's ports, each through hold cells from the base (two HB4xp67 cells, 305 ps at the slow corner, on ``g_data[0]``'s ``wd_in[41]``). Setup repair keeps every hold cell, and raising its price of area against period or letting it close the ends within reach changed nothing (scratch runs: 307 cells, -0.0303 ns).
+
+The slice's first round now gives back hold cells on the paths that miss setup, down to 2 ps of hold at the fast corner (``closing::trim_hold_cells 0 2.0``, commit 3e193c9), between its two setup repairs. On the base of slice sign-off 18 it took 129 hold cells out and resized 589, and touched 1,056 cells in all; rounds 2 and 3 found nothing more to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice round 1
+     - cells touched
+     - setup (flow, slow)
+     - failing endpoints
+     - hold (flow, fast)
+   * - setup repair only
+     - 270
+     - -0.0289 ns
+     - 581
+     - +0.0005 ns
+   * - with hold cells given back
+     - 1,056
+     - -0.0208 ns
+     - 96
+     - +0.0003 ns
+
+The flow's reading under the sign-off aim stays short, as on the base. Slice revision sign-off 4 (``signoff run signoff/iwc_slice_eco.toml -D build=build --record``, every check, commit 3e193c9) gave SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       11 of 11 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS iwc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +0.0187 ns, hold +0.0099 ns, port skew 0.0374 ns against 0.0417 ns, power 68.50 mW, drop 0.469%, ECO cells 3.18% by sign-off's count. An earlier run of the same round (commit c519b7b) had also taken out the buffers of six ``cfg_claim_limit`` inputs, and sign-off failed its electrical check on ports that met logic unbuffered; cells beside a port now stay.

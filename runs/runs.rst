@@ -462,3 +462,63 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 72,576 after one round (1,432 cells touched)
      - 1.20 GHz revision
+   * - slice sign-off 18, the mended RTL and the SRAM clock step
+     - iwc_slice
+     - 39fc5d4 flow, 1dcbb7c RTL (sign-off at bb89612)
+     - every check, --record
+     - +0.0291
+     - 0
+     - +0.0131
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 29,707 placed, 35,895 after the closing passes
+     - Slice clock tree, routing and sign-off
+   * - top run 27, the mended RTL, setup on global routes with hold lifted
+     - iwc
+     - 1e1be5a
+     - closing passes, GDS
+     - 0.000 (flow); flat -0.0576
+     - 0.000 (flow)
+     - 0.000 (flow); flat -0.0081
+     - none; the router needed its ten iterations
+     - no router marker
+     - 235,408 die
+     - 58,092 placed, 70,851 after routing, 84,204 after the closing passes
+     - Top routing
+   * - top run 28, hold cells given back before hold repair
+     - iwc
+     - c519b7b
+     - closing passes, GDS
+     - 0.000 (flow); flat -0.0410
+     - 0.000 (flow)
+     - 0.000 (flow and flat)
+     - none
+     - no router marker
+     - 235,408 die
+     - 84,175 after the closing passes
+     - Top routing
+   * - top run 29, hold cells given back last, 60 ps
+     - iwc
+     - 3e193c9
+     - closing passes, GDS
+     - 0.000 (flow); flat -0.0066
+     - 0.000 (flow)
+     - 0.000 (flow and flat)
+     - none
+     - no router marker
+     - 235,408 die
+     - 82,721 after the closing passes
+     - Top routing
+   * - slice revision sign-off 4
+     - iwc_slice (0.8333 ns)
+     - 3e193c9
+     - every check, --record
+     - +0.0187
+     - 0
+     - +0.0099
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 35,773 after one round (1,056 cells touched)
+     - 1.20 GHz revision

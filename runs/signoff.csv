@@ -1,25 +1,25 @@
 name,figure,value
 iwc,bench_cold_rate_pct,56
-iwc,bench_cycles,8302
+iwc,bench_cycles,8299
 iwc,bench_first_credit_ns,28.7
 iwc,bench_owned_credit_cycles,6
-iwc,bench_random_rate_pct,95.1
+iwc,bench_random_rate_pct,94.9
 iwc,bench_slice_rate_pct,50
 iwc,bench_spread_rate_pct,100
 iwc,bench_write_rate_pct,100
-iwc,cell_area_um2,12178.9
+iwc,cell_area_um2,13259.9
 iwc,core_area_um2,233054
 iwc,die_area_um2,235408
-iwc,excepted_endpoints,4440
+iwc,excepted_endpoints,4436
 iwc,exceptions,10
-iwc,hold_slack_ns,0.005168
+iwc,hold_slack_ns,0.006256
 iwc,max_delays_ns,10.8695
 iwc,period_ns,0.8695
-iwc,power_mw,53.549
-iwc,setup_slack_ns,0.032504
-iwc,synth_cells,31987
-iwc,timed_endpoints,77786
-iwc,wire_length_um,2.54659e+06
+iwc,power_mw,587.982
+iwc,setup_slack_ns,-0.002107
+iwc,synth_cells,31991
+iwc,timed_endpoints,77782
+iwc,wire_length_um,2.64876e+06
 iwc_eco,bench_cold_rate_pct,56
 iwc_eco,bench_cycles,8302
 iwc_eco,bench_first_credit_ns,28.7
