@@ -160,7 +160,9 @@ if {$::eco_pass < $::env(ECO_PASSES)} {
 # end of 16 BUFx12f repeaters from slice 3's rdy_tag, and no resize on it gained anything.
 # In the first patch, each clock leaf whose registers capture within 10 ps of setup, while
 # the paths that they launch keep 40 ps, gets one delay buffer at its input; hold repair
-# follows.
+# follows. Leaves of port registers keep their clock: run 31 delayed those of the in_addr
+# and in_data registers, and sign-off read hold from iw_addr 11 to 19 ps short on 354 of
+# them where the flow read it met.
 if {$::eco_pass < $::env(ECO_PASSES)} {
     set late_leaves [dict create]
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
@@ -175,6 +177,11 @@ if {$::eco_pass < $::env(ECO_PASSES)} {
     }
     set skewed 0
     dict for {leaf clock_net} $late_leaves {
+        set port_leaf 0
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $port_flops [[$iterm getInst] getName]] >= 0} { set port_leaf 1 }
+        }
+        if {$port_leaf} continue
         set launch 1e6
         foreach iterm [$clock_net getITerms] {
             if {![$iterm isInputSignal]} continue
