@@ -260,3 +260,13 @@ The flow's reading under the sign-off aim stays short, as on the base. Slice rev
     SIGNOFF PASS iwc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Figures: setup +0.0187 ns, hold +0.0099 ns, port skew 0.0374 ns against 0.0417 ns, power 68.50 mW, drop 0.469%, ECO cells 3.18% by sign-off's count. An earlier run of the same round (commit c519b7b) had also taken out the buffers of six ``cfg_claim_limit`` inputs, and sign-off failed its electrical check on ports that met logic unbuffered; cells beside a port now stay.
+
+The top's round on the mended base did not close. On top run 30 its setup repair was taken back whole (``timed in full, it ended worse than it began``), leaving -0.0344 ns on 90 endpoints; neither sizes and thresholds alone, a hold-cell step, nor a higher effort and price of area changed that (scratch runs, 127 cells, -0.0338 to -0.0344 ns). On top run 31, whose first patch had delayed the clock leaves of late capture registers, the round touched 1,385 cells (1.69% of 81,811; 1,249 of them hold buffers for ends that the round met narrowly) and ended at -0.0248 ns on 42 endpoints::
+
+    u_commit.ready[7]$_DFF_P_/D              -24.85 (VIOLATED)
+    u_commit.ready[2]$_DFF_P_/D              -20.42 (VIOLATED)
+    u_commit.ready[3]$_DFF_P_/D              -19.29 (VIOLATED)
+    u_ingress.wr_line[20]$_DFF_P_/D          -16.93 (VIOLATED)
+    u_ingress.wr_data_east[104]$_DFF_P_/D    -13.18 (VIOLATED)
+
+The ``ready`` paths leave slice 3's ``rdy_tag`` 494 ps after its clock pin and cross the hub through 16 BUFx12f repeaters; no resize of any cell on them gains anything at the base, and the revision's frozen tree forbids the clock delay that closed them there. The top's revision sign-off, its flat timing and its hand-off views were not run on this round.

@@ -522,3 +522,27 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 20,765 die
      - 35,773 after one round (1,056 cells touched)
      - 1.20 GHz revision
+   * - top run 30, hold cells given back within 100 ps
+     - iwc
+     - e39318d
+     - closing passes, GDS, every sign-off check (--record)
+     - -0.0021 (sign-off); flat +0.0067
+     - 0.000 (flow)
+     - +0.0063 (sign-off)
+     - none
+     - DRC, LVS and routing pass
+     - 235,408 die
+     - 58,092 placed, 82,034 after the closing passes
+     - Top routing
+   * - top run 31, late capture leaves delayed
+     - iwc
+     - 348466a
+     - closing passes, GDS, sign-off through its slack check
+     - met (sign-off); flat +0.0083
+     - 0.000 (flow)
+     - -0.0186 at SS, -0.0111 at FF (sign-off, 354 input endpoints)
+     - none
+     - no router marker
+     - 235,408 die
+     - 81,811 after the closing passes
+     - Top routing
