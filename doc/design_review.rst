@@ -212,25 +212,25 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The route stage repairs setup on the global routes, with 20 ps in hand, before detailed routing; the closing round repairs slew and load by drivers and by repair held to the failing nets, not by the router's repair of the whole top, which buffered 6,583 sized nets again.
      - runs, Top routing, runs 25 and 26
-     - passes: route stage -0.223 to -0.051 ns, setup met on the extracted final stage, sign-off setup +0.032 ns and hold +0.005 ns (run 25)
+     - passes in the flow: the route stage's repair now runs with hold lifted, since it took itself back on run 27's tree; setup met at sign-off on top run 31
    * - C8
      - The slice's timing view, written by the flow's timer, states a minimum period of 0.8747 ns for the clock pin, because the flow reads the slice's worst internal path (``u_data.s2_data`` to the parity SRAM's write data) 5.2 ps short, where the slice's own sign-off reads its internal setup met by 0.031 ns. The top's sign-off compares the view's minimum period with the mesh period.
      - serious
-     - The slice's closing passes must meet setup on the flow's own timer, so that the view carries no miss; not done.
-     - top sign-off (slack, min_period)
-     - open: -0.00522 ns on all eight slice clock pins
+     - The slice's last closing pass gives each SRAM whose write paths miss setup the clock buffer at its pin that leaves the most of its setup in, setup out and hold in (commit 39fc5d4).
+     - top sign-off (slack, min_period), runs, Slice clock tree, routing and sign-off, sign-off 18
+     - passes: the view states 866.75 ps; no min_period item fails at the top (top run 30)
    * - E1
      - The 1.20 GHz revision may touch at most 4% of each level's standard cells over all its rounds; a shortfall spread over the hub's bus bits could need more.
      - serious
      - Each round writes the instances that it touched, and ``make rev120-checks`` counts the distinct cells of all rounds against 4% of the base's count; a planted over-budget list fails it (``make rev120-cases``). Sign-off's goal on its own count stands beside it.
      - ``make rev120-checks``, ``make rev120-cases``, the revision sign-offs' goals
-     - passes: slice 909 cells (2.53%), top 1,432 (2.00%); sign-off's count 2.85% and 2.13%
+     - passes: slice 1,058 cells (2.95%), top 1,385 (1.69%); sign-off's count 3.18% for the slice
    * - E2
      - The revision keeps the base's clock tree, so a clock check whose limit shrinks with the period (port skew, 5% of it) fails if the base stands near its own limit.
      - serious
      - None within the revision; the base must leave room under the revision's limit.
      - slice revision sign-offs 2 and 3 (clocks)
-     - open: the slice's port skew 0.0424 ns against 0.0417 ns; the top's passes (0.0405 ns)
+     - passes: the slice's port skew 0.0374 ns against 0.0417 ns (slice revision sign-off 4)
    * - E3
      - Port budgets are shares of the period (``iw_`` inputs 45%, the other mesh ports 40%), so the input paths lose time at 0.8333 ns as the register paths do.
      - minor
