@@ -2605,6 +2605,149 @@ module iwc_tb;
     end
   endtask
 
+  // PARKED WRITES
+
+  // Class 1 may open two claims in the slice and both are held, so a third class-1 miss parks for the
+  // claim slot. While it waits it must take no issue slot, and lone hits in other sets return their
+  // credit after the owned path. The limit is even so that its low bit takes part in the slot check.
+  task automatic slot_wait_idle(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] hits[10];
+    bit [39:0] held[2];
+    bit [39:0] parked;
+    longint    start;
+    where = $sformatf("write parked for a class-1 claim slot in slice %0d", slice);
+    foreach (hits[i]) begin
+      hits[i] = slice_line(base, slice, i);
+      send_full(i % 4, hits[i]);
+    end
+    drain(where);
+
+    for (int round = 0; round < 4; round++) begin
+      start = cycle;
+      held[0] = set_neighbour(slice_line(base, slice, 20), round);
+      held[1] = set_neighbour(slice_line(base, slice, 21), round);
+      parked = set_neighbour(slice_line(base, slice, 22 + round), round);
+      foreach (held[i]) begin
+        ha_hold_line[held[i]] = 1;
+        send_full(4 + i, held[i]);
+        wait_claim(held[i], where);
+      end
+      send_full(6, parked);
+      cycles(20 + round);
+      if (claimed_since(parked, start))
+        model.fail($sformatf("%s: line %h claimed while class 1 had both of its claims open", where, parked));
+
+      lone_hits(hits, $sformatf("%s, round %0d", where, round));
+      foreach (held[i])
+        ha_hold_line.delete(held[i]);
+      drain(where);
+      if (!claimed_since(parked, start))
+        model.fail($sformatf("%s: line %h not claimed once the held claims were granted", where, parked));
+    end
+  endtask
+
+  // A class-0 miss parks for the one claim slot of its class, and a class-1 miss to the same set parks
+  // behind it. Once the held claim is granted the first replays, and the second must replay in the next
+  // issue slot. A new class-3 write to another set, sent at a range of offsets from the grant, must
+  // never claim between the two. Pending entries are taken lowest first, so a class-2 filler holds
+  // entry 0 while the first write parks and leaves before the second, which then parks in entry 0.
+  task automatic set_ready(bit [39:0] base, int slice);
+    string     where;
+    bit [39:0] held;
+    bit [39:0] held_other;
+    bit [39:0] filler;
+    bit [39:0] first;
+    bit [39:0] second;
+    bit [39:0] later;
+    longint    start;
+    longint    released;
+    int        offset;
+    int        ahead;
+    int        behind;
+    where = $sformatf("write parked behind an older write of its set in slice %0d", slice);
+    ahead = 0;
+    behind = 0;
+    for (int round = 0; round < 16; round++) begin
+      offset = round - 4;
+      held_other = set_neighbour(slice_line(base, slice, 10), round);
+      filler = set_neighbour(slice_line(base, slice, 11), round);
+      held = set_neighbour(slice_line(base, slice, 12), round);
+      first = set_neighbour(slice_line(base, slice, 13), 2 * round);
+      second = set_neighbour(slice_line(base, slice, 13), 2 * round + 1);
+      later = set_neighbour(slice_line(base, slice, 14), round);
+
+      // held claims of classes 2 and 0
+      start = cycle;
+      ha_hold_line[held_other] = 1;
+      ha_hold_line[held] = 1;
+      send_full(8, held_other);
+      wait_claim(held_other, where);
+      send_full(0, held);
+      wait_claim(held, where);
+
+      // filler in entry 0, first in entry 1, then second in entry 0
+      send_full(9, filler);
+      cycles(10);
+      send_full(1, first);
+      cycles(10);
+      ha_hold_line.delete(held_other);
+      wait_claimed(filler, start, where);
+      cycles(10);
+      send_full(4, second);
+      cycles(10);
+      if (claimed_since(first, start) || claimed_since(second, start))
+        model.fail($sformatf("%s: a parked write claimed while the claim slot of class 0 was held", where));
+
+      // the new write goes up to 4 cycles before the grant's release or up to 11 after it
+      if (offset < 0) begin
+        send_full(12, later);
+        cycles(-offset);
+      end
+      released = cycle;
+      ha_hold_line.delete(held);
+      if (offset >= 0) begin
+        cycles(offset);
+        send_full(12, later);
+      end
+      drain(where);
+
+      if (!claimed_since(first, released) || !claimed_since(second, released) || !claimed_since(later, released))
+        model.fail($sformatf("%s, offset %0d: claims of the three writes not all seen", where, offset));
+      else if (ha_claim_cycle[later] < ha_claim_cycle[first])
+        ahead++;
+      else if (ha_claim_cycle[later] > ha_claim_cycle[second])
+        behind++;
+      else
+        model.fail($sformatf("%s: new write to %h sent at %0d cycles from the grant claimed between %h (+%0d) and %h (+%0d) at +%0d",
+                             where, later, offset, first, ha_claim_cycle[first] - released, second,
+                             ha_claim_cycle[second] - released, ha_claim_cycle[later] - released));
+    end
+    if (verbose)
+      $display("cycle %0d: %s: new write ahead of both at %0d offsets, behind both at %0d", cycle, where, ahead,
+               behind);
+    if (ahead == 0 || behind == 0)
+      model.fail($sformatf("%s: the new write went ahead of both parked writes %0d times and behind both %0d times, so the offsets miss the replay",
+                           where, ahead, behind));
+  endtask
+
+  // streams 4 to 7 in class 1 with two claims, 8 to 11 in class 2 and 0 to 3 in class 0 with one each
+  task automatic test_parked();
+    bit [39:0] base;
+    base = random_line() & ~40'h7ff;
+    ring_write(REG_CLASS_MAP_LO, 16'h5500);
+    ring_write(REG_CLASS_MAP_HI, 16'hffaa);
+    ring_write(REG_CLAIM_LIMIT, 16'h0001);
+    ring_write(REG_CLAIM_LIMIT + 1, 16'h0002);
+    ring_write(REG_CLAIM_LIMIT + 2, 16'h0001);
+    ring_settle();
+    slice_claim_limit = 8;
+    for (int slice = 0; slice < 8; slice++) begin
+      slot_wait_idle(base, slice);
+      set_ready(base ^ 40'h100000, slice);
+    end
+  endtask
+
   // MAIN
 
   initial begin
@@ -2642,6 +2785,7 @@ module iwc_tb;
       "crossing": test_crossing();
       "slices": test_slices();
       "rewrite": test_rewrite();
+      "parked": test_parked();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     drain("end of test");

@@ -13,7 +13,7 @@ SIM_FLAGS   ?=
 
 # RUNS
 
-TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices rewrite
+TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices rewrite parked
 
 TB_RUN_workload := +test=workload
 TB_RUN_slice    := +test=slice
@@ -28,6 +28,7 @@ TB_RUN_crossing := +test=crossing +seed=8
 TB_RUN_mixed    := +test=random +seed=9
 TB_RUN_slices   := +test=slices +seed=10
 TB_RUN_rewrite  := +test=rewrite +seed=11
+TB_RUN_parked   := +test=parked +seed=12
 
 # SLICE BENCH
 # The slice's own directed bench runs beside the top's.
