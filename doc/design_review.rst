@@ -301,5 +301,5 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - A younger write parked behind an older write of its set: the older one finishing in S2 still blocked it at the next S1, and a new write of another set took that S1.
      - minor
      - The set order leaves out an entry that S2 is finishing (commit 1dcbb7c).
-     - slice bench ``test=setready``
-     - passes; fails on 5 of 32 send times with the old order
+     - slice bench ``test=setready``, ``test=parked``
+     - both pass; the slice run fails on 5 of 32 send times with the old order, and the top run on 5 of its 16 in slice 0 with the old order in that slice's entry 0 alone
