@@ -12,6 +12,12 @@
 # alone 99 ps short on 1,058 endpoints (run 16). The last patch sizes and swaps thresholds
 # only, and its few nets are routed again in place.
 foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
+# The constraints are read again on the extracted wires, so that the port budgets count from
+# the clock arrivals that sign-off reads: read before the SPEF, they took another register's
+# pin as the mean, and run 32's flow read hold from iw_addr met by 4.7 ps where sign-off read
+# it 11 ps short (-3.0 ps in the flow with the constraints read again).
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # SLEW

@@ -9,6 +9,12 @@
 # fell from -0.021 ns in the repair to -0.298 ns routed (runs, Top routing, run 12 trials).
 # Run first, it buffered 10,831 nets for sharper edges in run 24's round.
 foreach corner {slow fast} { read_spef -corner $corner $::eco_spef }
+# The constraints are read again on the extracted wires, so that the port budgets count from
+# the clock arrivals that sign-off reads: read before the SPEF, they took another register's
+# pin as the mean, and run 32's flow read hold from iw_addr met by 4.7 ps where sign-off read
+# it 11 ps short (-3.0 ps in the flow with the constraints read again).
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] slew.tcl]
 puts "ROUND: [closing::size_limit_drivers {-max_slew -max_capacitance} $flow::out/reports/$flow::stage.round_limits.txt ROUND] drivers sized up for slew and load"
 repair_timing -setup -setup_margin 5
