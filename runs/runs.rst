@@ -546,3 +546,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 81,811 after the closing passes
      - Top routing
+   * - top run 32, leaves of port registers undelayed
+     - iwc
+     - 17bb6e2
+     - closing passes, GDS, sign-off through its slack check
+     - met (sign-off); flat +0.0081
+     - 0.000 (flow)
+     - -0.0184 at SS, -0.0110 at FF (sign-off, 353 input endpoints)
+     - none
+     - no router marker
+     - 235,408 die
+     - 81,817 after the closing passes
+     - Top routing
