@@ -271,4 +271,4 @@ The top's round on the mended base did not close. On top run 30 its setup repair
 
 The ``ready`` paths leave slice 3's ``rdy_tag`` 494 ps after its clock pin and cross the hub through 16 BUFx12f repeaters; no resize of any cell on them gains anything at the base, and the revision's frozen tree forbids the clock delay that closed them there. The top's revision sign-off, its flat timing and its hand-off views were not run on this round.
 
-On top run 32 the same round touched 1,444 distinct cells (1.77% of the base's 81,676 by ``make rev120-checks``) and ended at -0.0254 ns on 44 endpoints in the flow.
+On top run 32 the same round touched 1,391 cells and ended at -0.0254 ns on 44 endpoints in the flow.
