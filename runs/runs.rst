@@ -558,3 +558,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 81,817 after the closing passes
      - Top routing
+   * - top run 33, constraints read again after the SPEF
+     - iwc
+     - 7b6dc95
+     - closing passes, GDS, sign-off's slack and electrical checks
+     - -0.0123 (sign-off, 2 endpoints); flat +0.0026
+     - 0.000 (flow)
+     - -0.0006 at FF (sign-off, 5 input endpoints)
+     - none
+     - no router marker
+     - 235,408 die
+     - 81,676 after the closing passes
+     - Top routing
