@@ -21,6 +21,12 @@ PNR_HOOK = $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
 # The 1.20 GHz revision's rounds read the router's settings for a round on top of these.
 ECO_HOOK = $(abspath $(TOOLS_DIR)/eco_hook.tcl)
 
+# EXTRACTION
+# laypnr's extract_parasitics (0.25.0) read top run 33's nets with 10% more capacitance than
+# the sign-off's OpenROAD extraction on the median net and up to 35% less on long ones
+# (net10549: 14.2 fF against 19.2 fF), so OpenROAD extracts each stage's DEF for the flow.
+EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
 # FLAT TIMING
 # The router's timer runs the flat sessions: half a minute and 2 GB each, where sta took 28
 # minutes and 9 GB on the same netlists.
