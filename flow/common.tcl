@@ -324,11 +324,21 @@ proc flow::fill {} {
     check_placement
 }
 
-# The database and DEF are written before extraction, which drops the router's patches.
+# Extraction reads the DEF that flow::save writes, in an OpenROAD session of its own that
+# EXTRACT names, as sign-off extracts, and the stage's session times the routed layout on
+# that SPEF. The router's own extraction put 10% more capacitance on the median net of top
+# run 33 but 35% less on some long ones: it read the path from u_ingress.in_addr[19] to
+# wr_valid[2] met by 2.6 ps where sign-off read it 12.2 ps short, and hold at the fast corner
+# met where sign-off read five in_data registers 0.6 ps short.
 proc flow::extract {} {
     variable out
     variable stage
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/$stage.spef
+    variable dir
+    file mkdir $out/logs
+    set ::env(EXTRACT_DEF) $out/$stage.def
+    set ::env(EXTRACT_SPEF) $out/$stage.spef
+    if {[catch {exec {*}$::env(EXTRACT) [file join $dir extract.tcl] > $out/logs/$stage.extract.log 2>@1} message]} {
+        error "extraction of $stage failed ($out/logs/$stage.extract.log): $message"
+    }
     foreach corner {slow fast} { read_spef -corner $corner $out/$stage.spef }
 }

@@ -62,14 +62,15 @@ endef
 FORCE:
 .PHONY: FORCE
 
-FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/outline.tcl $(PNR_HOOK)
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/outline.tcl flow/extract.tcl $(PNR_HOOK)
 
 # Environment of every synthesis and layout run of one level.
 level_env = LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=$(SIGNOFF_MODE) \
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$($(1)_MACRO_SLOW_LIBS)" MACRO_FAST_LIBS="$($(1)_MACRO_FAST_LIBS)" MACRO_TYPICAL_LIBS="$($(1)_MACRO_TYPICAL_LIBS)" \
     SDC_FILE=$($(1)_SDC) DONT_USE="$(DONT_USE)" PNR_HOOK=$(PNR_HOOK) NETLIST=$(BUILD)/$(1)/synth.v \
-    ECO_ROUND=$(call eco_round,$(1)) ECO_PATCH=$($(1)_ECO_PATCH) PATCH_HOLD_MARGIN=$($(1)_PATCH_HOLD_MARGIN)
+    ECO_ROUND=$(call eco_round,$(1)) ECO_PATCH=$($(1)_ECO_PATCH) PATCH_HOLD_MARGIN=$($(1)_PATCH_HOLD_MARGIN) \
+    EXTRACT="$(EXTRACT)"
 
 define level_rules
 # SYNTHESIS OF $(1)
