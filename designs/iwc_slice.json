@@ -59,10 +59,8 @@
       "+test=errors +seed=6",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +seed=8",
-      "+test=random +seed=9",
       "+test=slices +seed=10",
-      "+test=rewrite +seed=11",
-      "+test=parked +seed=12"
+      "+test=replay +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

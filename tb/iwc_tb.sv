@@ -2786,6 +2786,11 @@ module iwc_tb;
       "slices": test_slices();
       "rewrite": test_rewrite();
       "parked": test_parked();
+      "replay": begin
+        test_rewrite();
+        drain("rewrite bursts");
+        test_parked();
+      end
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     drain("end of test");
