@@ -1,7 +1,7 @@
 IWC design review
 =================
 
-The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C8 are findings of the closure work on the routed design, E1 to E3 those of the 1.20 GHz revision, G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone, and F1 to F4 faults of the frozen RTL found at the block's ports after its freeze, with the audit of the slice pipeline that followed them. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
+The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C9 are findings of the closure work on the routed design, E1 to E3 those of the 1.20 GHz revision, G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone, and F1 to F4 faults of the frozen RTL found at the block's ports after its freeze, with the audit of the slice pipeline that followed them. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
 
 Runs of the top-level testbench are named by their plusargs (``test=recall``), and runs of the slice's own directed bench are marked as such. The protocol models run under ``make model``. The status column gives the result of the last run of each check on the current RTL, and says where a check does not exist yet.
 
@@ -200,7 +200,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The routed base is timed at 0.8333 ns and the failing endpoints and cells an ECO would touch are counted (``make rev120-margin``).
      - run records, 1.20 GHz revision
-     - partly: the top at 0.8333 ns misses 5 endpoints by at most 0.0121 ns with 96 cells on failing paths against a budget of 2,864 (run 25), and its round touches 1,432 cells on run 26; its worst setup slack at 0.8695 ns is +0.032 ns by sign-off, not 35 ps. The slice at 0.8333 ns misses 517 endpoints (-0.049 ns) with 2,470 cells on failing paths against a budget of 1,435, though its three rounds touch 932 and its revision sign-off reads slack met
+     - partly: the top keeps +0.0281 ns at 0.8695 ns by sign-off on run 34, not 35 ps, and its round at 0.8333 ns touches 4 cells and meets setup by +0.0109 ns in the flow; the slice keeps +0.0308 ns and its rounds touch 753 cells (2.10%), and its revision sign-off reads slack met
    * - C6
      - A scan chain's last register could stand far from its scan_out port (run 19: in the ingress FIFO, eight repeaters from ``scan_out[32]``), and the port's budget then bound.
      - minor
@@ -212,25 +212,31 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The route stage repairs setup on the global routes, with 20 ps in hand, before detailed routing; the closing round repairs slew and load by drivers and by repair held to the failing nets, not by the router's repair of the whole top, which buffered 6,583 sized nets again.
      - runs, Top routing, runs 25 and 26
-     - passes in the flow: the route stage's repair now runs with hold lifted, since it took itself back on run 27's tree; setup met at sign-off on top run 31
+     - passes: the route stage's repair runs with hold lifted, since it took itself back on run 27's tree; the route stage meets setup on the global routes on run 34, and sign-off meets it by +0.0281 ns
    * - C8
      - The slice's timing view, written by the flow's timer, states a minimum period of 0.8747 ns for the clock pin, because the flow reads the slice's worst internal path (``u_data.s2_data`` to the parity SRAM's write data) 5.2 ps short, where the slice's own sign-off reads its internal setup met by 0.031 ns. The top's sign-off compares the view's minimum period with the mesh period.
      - serious
      - The slice's last closing pass gives each SRAM whose write paths miss setup the clock buffer at its pin that leaves the most of its setup in, setup out and hold in (commit 39fc5d4).
      - top sign-off (slack, min_period), runs, Slice clock tree, routing and sign-off, sign-off 18
      - passes: the view states 866.75 ps; no min_period item fails at the top (top run 30)
+   * - C9
+     - The router's own extraction read the routed top apart from sign-off's: 10% more capacitance on the median net and up to 35% less on long ones. The flow met two ingress paths that sign-off read 12 ps short, and five ``iw_data`` inputs' hold that sign-off read 0.6 ps short (top run 33).
+     - serious
+     - Every routed stage is extracted as sign-off extracts, by OpenROAD from the stage's DEF with the platform's via resistances, and timed on that SPEF (commit 01c5ab4).
+     - runs, Top routing, run 34
+     - passes: top run 34 meets setup +0.0281 ns and hold +0.0050 ns at sign-off
    * - E1
      - The 1.20 GHz revision may touch at most 4% of each level's standard cells over all its rounds; a shortfall spread over the hub's bus bits could need more.
      - serious
      - Each round writes the instances that it touched, and ``make rev120-checks`` counts the distinct cells of all rounds against 4% of the base's count; a planted over-budget list fails it (``make rev120-cases``). Sign-off's goal on its own count stands beside it.
      - ``make rev120-checks``, ``make rev120-cases``, the revision sign-offs' goals
-     - passes: slice 1,058 cells (2.95%), top 1,385 (1.69%); sign-off's count 3.18% for the slice
+     - passes: slice 753 cells (2.10%), top 4 (0.01%) on base run 34; sign-off's count 2.25% for the slice
    * - E2
      - The revision keeps the base's clock tree, so a clock check whose limit shrinks with the period (port skew, 5% of it) fails if the base stands near its own limit.
      - serious
      - None within the revision; the base must leave room under the revision's limit.
      - slice revision sign-offs 2 and 3 (clocks)
-     - passes: the slice's port skew 0.0374 ns against 0.0417 ns (slice revision sign-off 4)
+     - passes: the slice's port skew 0.0406 ns against 0.0417 ns (slice revision sign-off 5), with 1 ps in hand
    * - E3
      - Port budgets are shares of the period (``iw_`` inputs 45%, the other mesh ports 40%), so the input paths lose time at 0.8333 ns as the register paths do.
      - minor

@@ -272,3 +272,15 @@ The top's round on the mended base did not close. On top run 30 its setup repair
 The ``ready`` paths leave slice 3's ``rdy_tag`` 494 ps after its clock pin and cross the hub through 16 BUFx12f repeaters; no resize of any cell on them gains anything at the base, and the revision's frozen tree forbids the clock delay that closed them there. The top's revision sign-off, its flat timing and its hand-off views were not run on this round.
 
 On top run 32 the same round touched 1,391 cells and ended at -0.0254 ns on 44 endpoints in the flow.
+
+The revision on base run 34
+---------------------------
+
+Both bases were built again with the flow's extraction made sign-off's (slice sign-off 19, top run 34). The slice's rounds touched 753, 2 and 0 cells (753 distinct, 2.10% of 35,914) and left the flow at -0.0170 ns under the sign-off aim. Slice revision sign-off 5 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0194 ns, hold +0.0080 ns, port skew 0.0406 ns against 0.0417 ns, power 68.51 mW, drop 0.469%, ECO cells 2.25% by sign-off's count. Sign-off 6 (commit ab3b6e6) passed the same layout with the bench's ``replay`` run, with 20 of 20 control mutants caught.
+
+The top's round on run 34 met setup at 0.8333 ns in the flow (+0.0109 ns), since the base now keeps 28 ps at 0.8695 ns. Its hold repair still padded the ends that met hold narrowly and put in 809 hold buffers, all on the ``iw_data`` inputs, whose hold the base meets by 8 ps at the fast corner. Flat timing of that round failed setup on 183 of those inputs::
+
+    FAIL  setup: worst slack -0.0348 ns, 183 endpoints failing
+    u_ingress.in_data[499]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1371.33 1406.17  -34.84 (VIOLATED)
+
+Flat timing counts the input budgets from the register nearest the mean of every register of the block, a slice register at 709.9 ps at the slow corner, where the top's own mean is 620.7 ps, so the inputs have about 90 ps less setup there than at the top. The round now repairs hold only where it fails, as the slice's rounds do (commit 36304ef). It touched 4 cells and met setup +0.0109 ns and hold +0.0042 ns in the flow, and flat timing passes in both modes at both corners (setup +0.0109 ns, hold +0.0089 ns). The eco budget, frozen macros and grid, limits, feed points, SLVT share and abstract checks pass (``make rev120-checks``), as does the equivalence of each round to its base.

@@ -570,3 +570,63 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 81,676 after the closing passes
      - Top routing
+   * - slice sign-off 19, the flow's extraction as sign-off's
+     - iwc_slice
+     - a985a05
+     - every check, --record
+     - +0.0308
+     - 0
+     - +0.0131
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 29,707 placed, 35,914 after the closing passes
+     - Slice clock tree, routing and sign-off
+   * - slice revision sign-off 5
+     - iwc_slice (0.8333 ns)
+     - a985a05
+     - every check, --record
+     - +0.0194
+     - 0
+     - +0.0080
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - 35,843 after three rounds (753 cells touched)
+     - 1.20 GHz revision
+   * - top run 34, the flow's extraction as sign-off's
+     - iwc
+     - a985a05
+     - closing passes, GDS, every sign-off check (--record)
+     - +0.0281 (sign-off); flat +0.0280
+     - 0
+     - +0.0050 (sign-off)
+     - none
+     - DRC, LVS and routing pass
+     - 235,408 die
+     - 57,901 placed, 61,173 after routing, 67,204 after the closing passes
+     - Top routing
+   * - top revision round on run 34, hold repaired only where it fails
+     - iwc (0.8333 ns)
+     - 36304ef
+     - one round, views, GDS
+     - +0.0109 (flow); flat +0.0109
+     - 0
+     - +0.0042 (flow)
+     - none
+     - no router marker
+     - 235,408 die
+     - 67,204 (4 cells touched)
+     - 1.20 GHz revision
+   * - slice sign-off 20 and slice revision sign-off 6, with the bench's replay run
+     - iwc_slice
+     - ab3b6e6
+     - every check, --record
+     - +0.0308; +0.0194 at 0.8333 ns
+     - 0
+     - +0.0131; +0.0080
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 die
+     - the layouts of sign-offs 19 and 5
+     - Slice clock tree, routing and sign-off; 1.20 GHz revision

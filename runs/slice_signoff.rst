@@ -275,6 +275,18 @@ The clock stage came out 90 ps worse than on the first build of the mends (-0.00
 
 Figures: setup +0.0291 ns, hold +0.0131 ns, port skew 0.0374 ns (limit 0.0435 ns), clock latency 0.271 ns, power 66.44 mW, drop 0.453%, 29,707 cells placed and 35,895 after closing, mutants 28 of 30 and 19 of 20 in control logic (the same three survivors as below). The flow's own reading stays below sign-off's: -0.0072 ns on the input queue's ports under the sign-off aim (signoff/pending).
 
+Sign-offs 19 and 20
+-------------------
+
+The flow now extracts every routed stage as sign-off does, with OpenROAD on the stage's DEF (commit 01c5ab4, runs, Top routing, run 34), so the slice was built again from its floorplan. Its closing passes read -0.0115 ns under the sign-off aim (-0.0072 ns with the router's own extraction), on the input queue's entries, and left 35,914 cells. Sign-off 19 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0308 ns, hold +0.0131 ns, port skew 0.0406 ns against 0.0435 ns, power 66.46 mW, drop 0.453%. Sign-off 20 (commit ab3b6e6) ran the same layout with the bench's ``replay`` run in place of the second random seed::
+
+    PASS  bench        15 of 15 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS iwc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are sign-off 19's; its mutant run catches 28 of 30 and 19 of 20 in control logic, with the survivors 0, 7 and 94 below.
+
 Mutant survivors
 ----------------
 
