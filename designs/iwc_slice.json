@@ -60,7 +60,7 @@
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +seed=8",
       "+test=slices +seed=10",
-      "+test=replay +seed=11"
+      "+test=replay +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

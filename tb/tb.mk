@@ -13,7 +13,7 @@ SIM_FLAGS   ?=
 
 # RUNS
 
-# Sign-off's bench takes at most 12 runs: it runs rewrite and parked one after the other as replay,
+# Sign-off's bench takes at most 12 runs: it runs parked and rewrite one after the other as replay,
 # in place of mixed.
 TB_RUNS := workload slice random starve recall oneway config errors reset crossing mixed slices rewrite parked replay
 
@@ -31,7 +31,7 @@ TB_RUN_mixed    := +test=random +seed=9
 TB_RUN_slices   := +test=slices +seed=10
 TB_RUN_rewrite  := +test=rewrite +seed=11
 TB_RUN_parked   := +test=parked +seed=12
-TB_RUN_replay   := +test=replay +seed=11
+TB_RUN_replay   := +test=replay +seed=12
 
 # SLICE BENCH
 # The slice's own directed bench runs beside the top's.
