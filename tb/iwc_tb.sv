@@ -2650,13 +2650,14 @@ module iwc_tb;
   // A class-0 miss parks for the one claim slot of its class, and a class-1 miss to the same set parks
   // behind it. Once the held claim is granted the first replays, and the second must replay in the next
   // issue slot. A new class-3 write to another set, sent at a range of offsets from the grant, must
-  // never claim between the two. Pending entries are taken lowest first, so a class-2 filler holds
-  // entry 0 while the first write parks and leaves before the second, which then parks in entry 0.
-  task automatic set_ready(bit [39:0] base, int slice);
+  // never claim between the two. Pending entries are taken lowest first, so depth class-2 fillers hold
+  // entries 0 up while the first write parks in entry depth, and leave before the second, which then
+  // parks in entry 0. Each depth from 1 to 7 pairs entry 0 with another older entry.
+  task automatic set_ready(bit [39:0] base, int slice, int depth);
     string     where;
     bit [39:0] held;
     bit [39:0] held_other;
-    bit [39:0] filler;
+    bit [39:0] fillers[$];
     bit [39:0] first;
     bit [39:0] second;
     bit [39:0] later;
@@ -2665,13 +2666,15 @@ module iwc_tb;
     int        offset;
     int        ahead;
     int        behind;
-    where = $sformatf("write parked behind an older write of its set in slice %0d", slice);
+    where = $sformatf("write parked behind an older write of its set in slice %0d, first in entry %0d", slice, depth);
     ahead = 0;
     behind = 0;
     for (int round = 0; round < 16; round++) begin
       offset = round - 4;
       held_other = set_neighbour(slice_line(base, slice, 10), round);
-      filler = set_neighbour(slice_line(base, slice, 11), round);
+      fillers.delete();
+      for (int i = 0; i < depth; i++)
+        fillers.push_back(set_neighbour(slice_line(base, slice, i == 0 ? 11 : 15 + i), round));
       held = set_neighbour(slice_line(base, slice, 12), round);
       first = set_neighbour(slice_line(base, slice, 13), 2 * round);
       second = set_neighbour(slice_line(base, slice, 13), 2 * round + 1);
@@ -2686,13 +2689,16 @@ module iwc_tb;
       send_full(0, held);
       wait_claim(held, where);
 
-      // filler in entry 0, first in entry 1, then second in entry 0
-      send_full(9, filler);
-      cycles(10);
+      // class-2 fillers in entries 0 to depth-1, first in entry depth, then second in entry 0
+      foreach (fillers[i]) begin
+        send_full(9 + i % 3, fillers[i]);
+        cycles(10);
+      end
       send_full(1, first);
       cycles(10);
       ha_hold_line.delete(held_other);
-      wait_claimed(filler, start, where);
+      foreach (fillers[i])
+        wait_claimed(fillers[i], start, where);
       cycles(10);
       send_full(4, second);
       cycles(10);
@@ -2744,7 +2750,8 @@ module iwc_tb;
     slice_claim_limit = 8;
     for (int slice = 0; slice < 8; slice++) begin
       slot_wait_idle(base, slice);
-      set_ready(base ^ 40'h100000, slice);
+      for (int depth = 1; depth < 8; depth++)
+        set_ready(base ^ 40'h100000 ^ (40'(depth) << 24), slice, depth);
     end
   endtask
 
