@@ -20,6 +20,8 @@ PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOK = $(abspath $(TOOLS_DIR)/pnr_hook.tcl)
 # The 1.20 GHz revision's rounds read the router's settings for a round on top of these.
 ECO_HOOK = $(abspath $(TOOLS_DIR)/eco_hook.tcl)
+# The revision's timing views read the router's settings for a view.
+VIEW_HOOK = $(abspath $(TOOLS_DIR)/view_hook.tcl)
 
 # EXTRACTION
 # laypnr's extract_parasitics (0.25.0) read top run 33's nets with 10% more capacitance than
