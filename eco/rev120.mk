@@ -77,11 +77,11 @@ $(eval $(call rev120_stage_rules,iwc,$(iwc_MACRO_LEFS),$(CELL_GDS) $(BUILD)/iwc_
 rev120_views = $(2)/$(1).lef $(foreach corner,slow fast typical,$(2)/$(1)_$(corner).lib)
 
 define rev120_view_rules
-$(2)/$(1).lef: $(BUILD)/$(1)/rev120.odb eco/views.tcl $($(1)_SDC) $($(1)_REV120_BLOCKS)
+$(2)/$(1).lef: $(BUILD)/$(1)/rev120.odb eco/views.tcl $(VIEW_HOOK) $($(1)_SDC) $($(1)_REV120_BLOCKS)
 	@mkdir -p $(2) $(BUILD)/$(1)/logs
 	@echo "views $(1) rev120"
 	@for corner in slow fast typical; do \
-	    $(call rev120_env,$(1)) $($(1)_REV120_LIBS) VIEW_STAGE=rev120 VIEW_CORNER=$$$$corner VIEW_DIR=$(2) \
+	    $(call rev120_env,$(1)) $($(1)_REV120_LIBS) VIEW_HOOK=$(VIEW_HOOK) VIEW_STAGE=rev120 VIEW_CORNER=$$$$corner VIEW_DIR=$(2) \
 	        $(PNR) eco/views.tcl > $(BUILD)/$(1)/logs/views_rev120_$$$$corner.log 2>&1 \
 	        || { tail -30 $(BUILD)/$(1)/logs/views_rev120_$$$$corner.log; exit 1; }; \
 	done

@@ -14,6 +14,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(LEVEL_DIR)/$::env(VIEW_STAGE).spef
+
+# The router's own settings for a view (the hook views), which keep the rounds' repair margins
+# out of the view's arcs and minimum period.
+source $::env(VIEW_HOOK)
+::pnr_hook::views $level $::env(VIEW_STAGE)
 puts "VIEWS: $level $::env(VIEW_STAGE) $corner, clock period [get_property [get_clocks clk] period] ps"
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
