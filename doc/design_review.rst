@@ -1,7 +1,7 @@
 IWC design review
 =================
 
-The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C9 are findings of the closure work on the routed design, E1 to E3 those of the 1.20 GHz revision, G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone, and F1 to F4 faults of the frozen RTL found at the block's ports after its freeze, with the audit of the slice pipeline that followed them. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
+The plan was reviewed by reading, against the requirements alone, before design work began. R1 to R9 and M1 to M13 are the serious and minor findings of that review. S1 to S4 are the cases of a second review of the plan, each of which held. C1 to C9 are findings of the closure work on the routed design, E1 to E4 those of the 1.20 GHz revision, G1 to G7 those of a fresh review of the changed supply grid plan, read against the requirements alone, and F1 to F4 faults of the frozen RTL found at the block's ports after its freeze, with the audit of the slice pipeline that followed them. Every fix is in the IWC plan or the IWC interface note, and no requirement was eased.
 
 Runs of the top-level testbench are named by their plusargs (``test=recall``), and runs of the slice's own directed bench are marked as such. The protocol models run under ``make model``. The status column gives the result of the last run of each check on the current RTL, and says where a check does not exist yet.
 
@@ -240,9 +240,15 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
    * - E3
      - Port budgets are shares of the period (``iw_`` inputs 45%, the other mesh ports 40%), so the input paths lose time at 0.8333 ns as the register paths do.
      - minor
-     - The constraints derive every budget from the period; the top's round repaired the 14 ``in_data`` endpoints that missed with 684 buffers.
-     - top revision sign-off 1 (slack), ``make flat-timing-rev120``
-     - passes: setup +0.022 ns at 0.8333 ns, flat timing +0.0014 ns
+     - The constraints derive every budget from the period. The top's round repairs hold only where it fails, since the padding of narrow ends put 809 hold buffers on the ``iw_data`` inputs of base run 34 and left 183 of them 35 ps short of setup in flat timing.
+     - top revision sign-off (slack), ``make flat-timing-rev120``
+     - REVIEW_E3_STATUS
+   * - E4
+     - The slice's rounds keep the flow's sign-off aim in their database, and the revision's timing views, written from it, carry the aim's factors on every data arc. The slices' revision view stated a minimum period of 838.69 ps against 0.8333 ns, and the top's revision sign-off failed on it, while the slice's own revision sign-off met 0.8333 ns.
+     - serious
+     - The revision's views are written with the aim ended (runs, 1.20 GHz revision, The revision on base run 34); the slices' view states 759.6 ps. The base views are still written under it.
+     - top revision sign-off (slack, min_period)
+     - REVIEW_E4_STATUS
    * - G1
      - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
      - serious

@@ -276,7 +276,7 @@ On top run 32 the same round touched 1,391 cells and ended at -0.0254 ns on 44 e
 The revision on base run 34
 ---------------------------
 
-Both bases were built again with the flow's extraction made sign-off's (slice sign-off 19, top run 34). The slice's rounds touched 753, 2 and 0 cells (753 distinct, 2.10% of 35,914) and left the flow at -0.0170 ns under the sign-off aim. Slice revision sign-off 5 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0194 ns, hold +0.0080 ns, port skew 0.0406 ns against 0.0417 ns, power 68.51 mW, drop 0.469%, ECO cells 2.25% by sign-off's count. Sign-off 6 (commit ab3b6e6) passed the same layout with the bench's ``replay`` run, with 20 of 20 control mutants caught.
+Both bases were built again with the flow's extraction made sign-off's (slice sign-off 19, top run 34). The slice's rounds touched 753, 2 and 0 cells (753 distinct, 2.10% of 35,914) and left the flow at -0.0170 ns under the sign-off aim. Slice revision sign-off 5 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0194 ns, hold +0.0080 ns, port skew 0.0406 ns against 0.0417 ns, power 68.51 mW, drop 0.469%, ECO cells 2.25% by sign-off's count. Sign-offs 6 (commit ab3b6e6), 7 (commit 9a37b2d) and 8 (commit 3401f99) passed the same layout with the bench's ``replay`` run (control mutants 20, 20 and 19 of 20 caught).
 
 The top's round on run 34 met setup at 0.8333 ns in the flow (+0.0109 ns), since the base now keeps 28 ps at 0.8695 ns. Its hold repair still padded the ends that met hold narrowly and put in 809 hold buffers, all on the ``iw_data`` inputs, whose hold the base meets by 8 ps at the fast corner. Flat timing of that round failed setup on 183 of those inputs::
 
@@ -284,3 +284,10 @@ The top's round on run 34 met setup at 0.8333 ns in the flow (+0.0109 ns), since
     u_ingress.in_data[499]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1371.33 1406.17  -34.84 (VIOLATED)
 
 Flat timing counts the input budgets from the register nearest the mean of every register of the block, a slice register at 709.9 ps at the slow corner, where the top's own mean is 620.7 ps, so the inputs have about 90 ps less setup there than at the top. The round now repairs hold only where it fails, as the slice's rounds do (commit 36304ef). It touched 4 cells and met setup +0.0109 ns and hold +0.0042 ns in the flow, and flat timing passes in both modes at both corners (setup +0.0109 ns, hold +0.0089 ns). The eco budget, frozen macros and grid, limits, feed points, SLVT share and abstract checks pass (``make rev120-checks``), as does the equivalence of each round to its base.
+
+The top's revision sign-off of that round (every check) failed its slack check on one item::
+
+    FAIL  slack        41 of 42 items passed
+        fail min_period/func/SS: -0.005394 ns (at least 0), u_slice0/clk; 8 of 8 endpoints miss, by 0.04315 ns in all
+
+The slices' revision view stated a minimum period of 838.69 ps. The view is written from the database of the slice's last round, and that database keeps the sign-off aim that the slice's flow repairs under (tools/README.rst), which puts its factors on every data arc of the view. Timed under the aim, the slice's worst internal path (``g_tag[4]`` to ``g_tag[3]``'s ``ce_in``) missed by 5.4 ps; with the aim ended it meets by 73.7 ps, and the slice's own revision sign-off meets 0.8333 ns on every path. The revision's views are now written with the aim ended (commits 5fc0c69 and 3401f99), and the slices' view states 759.6 ps. On the new views the top's round touched 1 cell and met setup by +0.0056 ns and hold by +0.0042 ns in the flow, flat timing passes in both modes at both corners (setup +0.0056 ns, hold +0.0089 ns), and the revision checks pass. The base views are still written under the aim: the base slice's view states 866.84 ps, which design review C8 brought under the clock.

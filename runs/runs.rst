@@ -618,9 +618,9 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 67,204 (4 cells touched)
      - 1.20 GHz revision
-   * - slice sign-off 20 and slice revision sign-off 6, with the bench's replay run
+   * - slice sign-offs 20 to 22 and slice revision sign-offs 6 to 8, with the bench's replay run
      - iwc_slice
-     - ab3b6e6
+     - ab3b6e6, 9a37b2d, 3401f99
      - every check, --record
      - +0.0308; +0.0194 at 0.8333 ns
      - 0

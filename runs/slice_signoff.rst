@@ -278,14 +278,14 @@ Figures: setup +0.0291 ns, hold +0.0131 ns, port skew 0.0374 ns (limit 0.0435 ns
 Sign-offs 19 and 20
 -------------------
 
-The flow now extracts every routed stage as sign-off does, with OpenROAD on the stage's DEF (commit 01c5ab4, runs, Top routing, run 34), so the slice was built again from its floorplan. Its closing passes read -0.0115 ns under the sign-off aim (-0.0072 ns with the router's own extraction), on the input queue's entries, and left 35,914 cells. Sign-off 19 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0308 ns, hold +0.0131 ns, port skew 0.0406 ns against 0.0435 ns, power 66.46 mW, drop 0.453%. Sign-off 20 (commit ab3b6e6) ran the same layout with the bench's ``replay`` run in place of the second random seed::
+The flow now extracts every routed stage as sign-off does, with OpenROAD on the stage's DEF (commit 01c5ab4, runs, Top routing, run 34), so the slice was built again from its floorplan. Its closing passes read -0.0115 ns under the sign-off aim (-0.0072 ns with the router's own extraction), on the input queue's entries, and left 35,914 cells. Sign-off 19 (every check, ``--record``, commit a985a05) gave SIGNOFF PASS: setup +0.0308 ns, hold +0.0131 ns, port skew 0.0406 ns against 0.0435 ns, power 66.46 mW, drop 0.453%. Sign-offs 20 (commit ab3b6e6), 21 (commit 9a37b2d) and 22 (commit 3401f99) ran the same layout with the bench's ``replay`` run in place of the second random seed: the rewrite bursts first in 20, the parked writes first in 21, and in 22 the set-order check over every pair of entry 0 with an older entry::
 
     PASS  bench        15 of 15 items passed
     PASS  slack        36 of 36 items passed
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS iwc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures are sign-off 19's; its mutant run catches 28 of 30 and 19 of 20 in control logic, with the survivors 0, 7 and 94 below.
+Their figures are sign-off 19's. Sign-off 22's mutant run catches 28 of 30 and 19 of 20 in control logic, with the survivors 0, 7 and 94 below. Sign-off 21's had counted 94 as caught; its mutant list was overwritten by the next run before it was read, so how it was caught there is not known.
 
 Mutant survivors
 ----------------
