@@ -200,7 +200,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - The routed base is timed at 0.8333 ns and the failing endpoints and cells an ECO would touch are counted (``make rev120-margin``).
      - run records, 1.20 GHz revision
-     - partly: the top keeps +0.0281 ns at 0.8695 ns by sign-off on run 34, not 35 ps, and its round at 0.8333 ns touches 4 cells and meets setup by +0.0109 ns in the flow; the slice keeps +0.0308 ns and its rounds touch 753 cells (2.10%), and its revision sign-off reads slack met
+     - partly: the top keeps +0.0281 ns at 0.8695 ns by sign-off on run 34, not 35 ps, and its round at 0.8333 ns touches 1 cell and meets setup by +0.0057 ns at its revision sign-off; the slice keeps +0.0308 ns and its rounds touch 753 cells (2.10%), and its revision sign-off reads slack met
    * - C6
      - A scan chain's last register could stand far from its scan_out port (run 19: in the ingress FIFO, eight repeaters from ``scan_out[32]``), and the port's budget then bound.
      - minor
@@ -230,7 +230,7 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - serious
      - Each round writes the instances that it touched, and ``make rev120-checks`` counts the distinct cells of all rounds against 4% of the base's count; a planted over-budget list fails it (``make rev120-cases``). Sign-off's goal on its own count stands beside it.
      - ``make rev120-checks``, ``make rev120-cases``, the revision sign-offs' goals
-     - passes: slice 753 cells (2.10%), top 4 (0.01%) on base run 34; sign-off's count 2.25% for the slice
+     - passes: slice 753 cells (2.10%), top 1 on base run 34; sign-off's count 2.25% for the slice and 0.0015% for the top
    * - E2
      - The revision keeps the base's clock tree, so a clock check whose limit shrinks with the period (port skew, 5% of it) fails if the base stands near its own limit.
      - serious
@@ -242,13 +242,13 @@ Runs of the top-level testbench are named by their plusargs (``test=recall``), a
      - minor
      - The constraints derive every budget from the period. The top's round repairs hold only where it fails, since the padding of narrow ends put 809 hold buffers on the ``iw_data`` inputs of base run 34 and left 183 of them 35 ps short of setup in flat timing.
      - top revision sign-off (slack), ``make flat-timing-rev120``
-     - REVIEW_E3_STATUS
+     - passes: the top's revision sign-off meets setup by +0.0057 ns at 0.8333 ns, and flat timing by +0.0056 ns
    * - E4
      - The slice's rounds keep the flow's sign-off aim in their database, and the revision's timing views, written from it, carry the aim's factors on every data arc. The slices' revision view stated a minimum period of 838.69 ps against 0.8333 ns, and the top's revision sign-off failed on it, while the slice's own revision sign-off met 0.8333 ns.
      - serious
      - The revision's views are written with the aim ended (runs, 1.20 GHz revision, The revision on base run 34); the slices' view states 759.6 ps. The base views are still written under it.
      - top revision sign-off (slack, min_period)
-     - REVIEW_E4_STATUS
+     - passes: the top's revision sign-off reads the slices' minimum period with +0.0737 ns to spare
    * - G1
      - The drop is judged as the sign-off command judges it, at the typical corner's power against 0.7 V, while the requirements state their targets at the slow corner and 0.63 V. The top's 1.14% at 0.7 V is about 1.41% at 0.63 V for the same power, and the 1.20 GHz workload adds about 4%.
      - serious

@@ -291,3 +291,14 @@ The top's revision sign-off of that round (every check) failed its slack check o
         fail min_period/func/SS: -0.005394 ns (at least 0), u_slice0/clk; 8 of 8 endpoints miss, by 0.04315 ns in all
 
 The slices' revision view stated a minimum period of 838.69 ps. The view is written from the database of the slice's last round, and that database keeps the sign-off aim that the slice's flow repairs under (tools/README.rst), which puts its factors on every data arc of the view. Timed under the aim, the slice's worst internal path (``g_tag[4]`` to ``g_tag[3]``'s ``ce_in``) missed by 5.4 ps; with the aim ended it meets by 73.7 ps, and the slice's own revision sign-off meets 0.8333 ns on every path. The revision's views are now written with the aim ended (commits 5fc0c69 and 3401f99), and the slices' view states 759.6 ps. On the new views the top's round touched 1 cell and met setup by +0.0056 ns and hold by +0.0042 ns in the flow, flat timing passes in both modes at both corners (setup +0.0056 ns, hold +0.0089 ns), and the revision checks pass. The base views are still written under the aim: the base slice's view states 866.84 ps, which design review C8 brought under the clock.
+
+The top's revision sign-off on the new views (``signoff run signoff/iwc_eco.toml -D build=build --record``, every check, commit 3401f99; excerpt)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS iwc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup +0.0057 ns (``u_ingress.in_addr[33]`` to ``u_commit.busy[3]``), hold +0.0050 ns (``iw_data[423]`` at the fast corner), the slices' minimum period met by 0.0737 ns, port skew 0.0264 ns against 0.0417 ns, power 605.3 mW on the workload at 0.8333 ns, drop 1.195% against 1.4%, ECO cells 0.0015% by sign-off's count, mutants 30 of 30 and 19 of 20 in control logic (survivor 91, traced in runs, Slice clock tree, routing and sign-off).

@@ -630,3 +630,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 20,765 die
      - the layouts of sign-offs 19 and 5
      - Slice clock tree, routing and sign-off; 1.20 GHz revision
+   * - top revision sign-off on run 34
+     - iwc (0.8333 ns)
+     - 3401f99
+     - every check, --record
+     - +0.0057 (sign-off); flat +0.0056
+     - 0
+     - +0.0050 (sign-off)
+     - none
+     - DRC, LVS and routing pass
+     - 235,408 die
+     - 67,204 (1 cell touched)
+     - 1.20 GHz revision

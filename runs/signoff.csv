@@ -21,27 +21,27 @@ iwc,synth_cells,32167
 iwc,timed_endpoints,77782
 iwc,wire_length_um,2.49537e+06
 iwc_eco,bench_cold_rate_pct,56
-iwc_eco,bench_cycles,8302
+iwc_eco,bench_cycles,8299
 iwc_eco,bench_first_credit_ns,28.7
 iwc_eco,bench_owned_credit_cycles,6
-iwc_eco,bench_random_rate_pct,95.1
+iwc_eco,bench_random_rate_pct,94.9
 iwc_eco,bench_slice_rate_pct,50
 iwc_eco,bench_spread_rate_pct,100
 iwc_eco,bench_write_rate_pct,100
-iwc_eco,cell_area_um2,12277.4
+iwc_eco,cell_area_um2,12292.3
 iwc_eco,core_area_um2,233054
 iwc_eco,die_area_um2,235408
-iwc_eco,eco_cells_pct,2.13051
-iwc_eco,excepted_endpoints,4440
+iwc_eco,eco_cells_pct,0.00148801
+iwc_eco,excepted_endpoints,4436
 iwc_eco,exceptions,10
-iwc_eco,hold_slack_ns,0.0059
+iwc_eco,hold_slack_ns,0.00497
 iwc_eco,max_delays_ns,10.8333
 iwc_eco,period_ns,0.8333
-iwc_eco,power_mw,602.8
-iwc_eco,setup_slack_ns,0.022032
-iwc_eco,synth_cells,31987
-iwc_eco,timed_endpoints,77786
-iwc_eco,wire_length_um,2.55136e+06
+iwc_eco,power_mw,605.271
+iwc_eco,setup_slack_ns,0.005742
+iwc_eco,synth_cells,32167
+iwc_eco,timed_endpoints,77782
+iwc_eco,wire_length_um,2.49537e+06
 iwc_slice,bench_cold_rate_pct,56
 iwc_slice,bench_cycles,8299
 iwc_slice,bench_first_credit_ns,28.7
