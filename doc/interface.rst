@@ -484,9 +484,9 @@ A write to this node (bit 31 low, node ID equal to ``ring_node_id``) updates the
 
 Bits outside the field named here are not stored and read as zero.
 
-``error_status`` bits: 0 ``misaligned``, 1 ``no_credit``, 2 ``extra_credit``, 3 ``stray_grant``, 4 ``mask_zero``, 5 ``limit_zero``, 15:8 parity error of slice 0 to 7. The status and counts are cleared by ``rst_n`` and live on the mesh side. The ring node holds a copy that the mesh side refreshes in one transfer whenever it changes, so a read returns a value at most 16 ``clk`` plus 8 ``ring_clk`` cycles old.
+``error_status`` bits: 0 ``misaligned``, 1 ``no_credit``, 2 ``extra_credit``, 3 ``stray_grant``, 4 ``mask_zero``, 5 ``limit_zero``, 15:8 parity error of slice 0 to 7. The status and counts are cleared by ``rst_n`` and live on the mesh side. The ring node holds a copy that the mesh side refreshes in one transfer whenever it changes, so a read returns a value at most 16 ``clk`` plus 8 ``ring_clk`` cycles old. After a ring reset, a read taken before rising ``ring_clk`` edge 6 after ``ring_rst_n`` is sampled high may return a value that the status held before ``ring_rst_n`` rose.
 
-A write to a configuration register reaches the mesh copies in one transfer of the whole image, at most 8 ``ring_clk`` plus 8 ``clk`` cycles after the packet arrived at the node. Writes that the slices decide before it lands use the old value. The parity flip is made on byte 0's parity bit of the next data write of the slice after the arm lands. Each arm is sent once and flips at most one write. A mesh reset drops an arm that has landed but not yet flipped a write, and an image that reaches the mesh while ``rst_n`` is low is dropped with its arms, so an arm that meets a mesh reset may flip no write at all.
+A write to a configuration register reaches the mesh copies in one transfer of the whole image, at most 8 ``ring_clk`` plus 8 ``clk`` cycles after the packet arrived at the node. A ring reset drops a write whose image has not yet left the node. Writes that the slices decide before it lands use the old value. The parity flip is made on byte 0's parity bit of the next data write of the slice after the arm lands. Each arm is sent once and flips at most one write. A mesh reset drops an arm that has landed but not yet flipped a write, and an image that reaches the mesh while ``rst_n`` is low is dropped with its arms, so an arm that meets a mesh reset may flip no write at all.
 
 Slice ports
 -----------

@@ -480,7 +480,7 @@ The RTL is frozen at commit aae59f4. A later RTL change needs a reason from a re
 
 The 1.20 GHz revision may touch 4% of each level's standard cells, counted on the base sign-off: 1,435 in the slice (35,890 cells) and 2,865 at the top (71,626 cells, top run 26; about 3,600 on the larger tops of runs 17 to 20). The hub's bus bits (640 inbound and 620 push) outnumber the top's budget, so a shortfall spread across the hub could not be repaired. The hub's paths therefore close at 1.15 GHz with a margin that carries them to 1.20 GHz unchanged. A register-to-register path has T x 0.97 for its logic, 843.4 ps at 1.15 GHz and 808.3 ps at 1.20 GHz, so every hub path needs at least 35 ps of slack in the base revision. The base revision also holds SLVT well under its 35% limit, which leaves the ECO Vt headroom.
 
-The top repairs setup on its global routes before detailed routing, with 20 ps in hand, because its long hub crossings are sized on placement estimates in the clock stage and lose about 0.2 ns on their routes (run records, Top routing, run 25). The base revision's own last misses are then repaired by a closing round on the routed database of each level (the flow's ``eco`` stage with ``flow/closing/round.tcl``, and at the top ``flow/closing/top_round.tcl`` with two patches): setup, hold and slew are repaired on the extracted parasitics with a 5 ps margin, each pass's parasitics extracted as sign-off extracts them (OpenROAD on the stage's DEF), slew and load at the top by the drivers and by repair held to the nets that break a limit, and only the nets whose pins or cells changed are routed again. Sign-off and the hand-off views take that stage's database. The closed top reads +0.0281 ns of setup slack at sign-off, short of the 35 ps that this section asks, and the 1.20 GHz revision's round touched 4 cells to make it up (run records, 1.20 GHz revision).
+The top repairs setup on its global routes before detailed routing, with 20 ps in hand, because its long hub crossings are sized on placement estimates in the clock stage and lose about 0.2 ns on their routes (run records, Top routing, run 25). The base revision's own last misses are then repaired by a closing round on the routed database of each level (the flow's ``eco`` stage with ``flow/closing/round.tcl``, and at the top ``flow/closing/top_round.tcl`` with two patches): setup, hold and slew are repaired on the extracted parasitics with a 5 ps margin, each pass's parasitics extracted as sign-off extracts them (OpenROAD on the stage's DEF), slew and load at the top by the drivers and by repair held to the nets that break a limit, and only the nets whose pins or cells changed are routed again. Sign-off and the hand-off views take that stage's database. The closed top reads +0.0281 ns of setup slack at sign-off, short of the 35 ps that this section asks, and the 1.20 GHz revision's round touches 1 cell to make it up (run records, 1.20 GHz revision).
 
 Verification
 ------------
