@@ -642,3 +642,15 @@ Every run that decided something, newest last. Slack is at the slow corner, hold
      - 235,408 die
      - 67,204 (1 cell touched)
      - 1.20 GHz revision
+   * - make signoff from a new checkout
+     - iwc_slice, iwc and both revisions
+     - f68feac
+     - both levels and revisions to GDS, every sign-off check, the project's checks
+     - +0.0308, +0.0281; +0.0194, +0.0057 at 0.8333 ns
+     - 0
+     - +0.0131, +0.0050; +0.0080, +0.0050
+     - none
+     - DRC, LVS and routing pass
+     - 20,765 and 235,408 die
+     - the layouts of slice sign-off 22, top run 34 and their revision rounds, byte for byte
+     - Clean sign-off
